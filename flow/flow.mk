@@ -17,6 +17,24 @@ RAE_DONT_USE_SYNTH = $(RAE_DONT_USE) SDF* ICG* *_ASAP7_75t_SL
 RAE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(RAE_THREADS)
 RAE_NOT_FOUND = STA-[0-9]+\] .* not found
 
+# STAGE RESTARTS
+# A stage result whose hook scripts have changed in content is removed, so
+# that ORFS redoes the stage and every one after it. The inputs' checksum is
+# kept beside the result. Dates alone would mislead: a commit made after a run
+# dates its unchanged scripts after the result. Inputs whose checksum matches
+# are dated back to just before the result, since ORFS compares the dates of
+# some hooks itself; dates only ever move back, so a file read by several
+# stages ends older than all of their results.
+rae_restart = for input in $(2); do test -f $$input || { echo "missing stage input $$input"; exit 1; }; done; \
+  sum=$$(for input in $(2); do sha256sum < $$input; done | sha256sum | cut -c1-64); \
+  if [ "$$(cat $(1).inputs 2>/dev/null)" != "$$sum" ]; then \
+    if [ -f $(1) ]; then echo "stage inputs changed: redo $(notdir $(1))"; rm -f $(1); fi; \
+    mkdir -p $(dir $(1)); echo $$sum > $(1).inputs; \
+  elif [ -f $(1) ]; then \
+    before=$$(( $$(stat -c %Y $(1)) - 1 )); \
+    for input in $(2); do test $$input -nt $(1) && touch -m -d @$$before $$input; done; true; \
+  fi
+
 SLICE_VARIANT = base
 SLICE_ORFS = $(RAE_ORFS) DESIGN_CONFIG=$(RAE_ROOT)/flow/rae_slice/config.mk FLOW_VARIANT=$(SLICE_VARIANT) $(SLICE_VARIANT_ARGS)
 SLICE_WORK = $(RAE_ROOT)/build/flow/rae_slice

@@ -5,10 +5,10 @@
 
 # SLICE
 # ORFS reruns a stage only when its database inputs change. A stage whose own
-# hook scripts are newer than its result is removed first, so that the run
-# restarts there.
+# hook scripts changed in content is removed first (rae_restart), so that the
+# run restarts there.
 SLICE_SCRIPTS = $(RAE_ROOT)/flow/scripts
-slice_restart = for input in $(2); do test $(1) -nt $$input || rm -f $(1); done
+slice_restart = $(call rae_restart,$(1),$(2))
 
 slice-synth:
 	$(SLICE_ORFS) synth 'DONT_USE_CELLS=$(RAE_DONT_USE_SYNTH)'

@@ -3,10 +3,10 @@
 
 # TOP
 # ORFS reruns a stage only when its database inputs change. A stage whose own
-# hook scripts are newer than its result is removed first, so that the run
-# restarts there.
+# hook scripts changed in content is removed first (rae_restart), so that the
+# run restarts there.
 TOP_SCRIPTS = $(RAE_ROOT)/flow/scripts
-top_restart = for input in $(2); do test $(TOP_RESULTS)/$(1) -nt $$input || rm -f $(TOP_RESULTS)/$(1); done
+top_restart = $(call rae_restart,$(TOP_RESULTS)/$(1),$(2))
 
 # Synthesis reads the slow corner alone, so that it needs no fast view of the
 # slice (CI has only the slow one).
