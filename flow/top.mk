@@ -35,7 +35,7 @@ top-cts: top-place $(TOP_WORK)/slice_latency.tcl
 	if [ $(TOP_RESULTS)/3_6_place_repair_timing.odb -nt $(TOP_RESULTS)/3_place.odb ]; then \
 	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb; \
 	fi
-	$(TOP_ORFS) cts 'DONT_USE_CELLS=$(RAE_DONT_USE)'
+	$(TOP_ORFS) cts 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)'
 
 # The slice's own insertion delay, from its clock pin to the mean of its
 # registers, at each corner of the top's tree. The top's trunk to the slice
@@ -57,10 +57,10 @@ top-slice-latency:
 
 # ROUTING
 top-grt: top-cts
-	$(TOP_ORFS) grt 'DONT_USE_CELLS=$(RAE_DONT_USE)'
+	$(TOP_ORFS) grt 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)'
 
 top-route: top-grt
-	$(TOP_ORFS) route 'DONT_USE_CELLS=$(RAE_DONT_USE)'
+	$(TOP_ORFS) route 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)'
 
 top-clean-route:
 	$(TOP_ORFS) clean_route
@@ -69,7 +69,7 @@ top-clean-route:
 # The slice's GDS is merged into the top's.
 top-final: top-route
 	$(call top_restart,6_1_fill.odb,$(addprefix $(TOP_SCRIPTS)/,top_final.tcl top_final_report.tcl))
-	$(TOP_ORFS) finish 'DONT_USE_CELLS=$(RAE_DONT_USE)'
+	$(TOP_ORFS) finish 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)'
 
 top-gds: top-final
 
