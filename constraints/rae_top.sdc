@@ -94,6 +94,20 @@ set_input_delay {*}$apb -max 5000 [get_ports {scan_in[4]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$apb -max 5000 [get_ports {scan_out[4]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[4]}]
+# Scan data moves only in mode shift, where both clocks run at 10 ns and the
+# budgets above are timed. A slice's chain runs from the west pins to its
+# slice and back, up to 850 um each way, which no 1.111 ns cycle holds beside
+# the slice's own 350 ps port budgets. Outside shift, scan_en is 0, and an
+# SDFH captures D, never SI, while SE is 0 (its Liberty function), so no value
+# from scan_in is captured and scan_out is defined only while scan_en is 1
+# (interface specification). In func and in the flow their paths keep hold
+# but have no setup relation.
+if {$mode ne "shift"} {
+  # scan_in reaches only SI pins and the slices' scan_in pins, deselected outside shift.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  # scan_out is read by the tester only in shift.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # RESETS
 set_input_delay {*}$core 0 [get_ports rst_n]

@@ -118,7 +118,9 @@ transfer a word at a rising edge where both are high.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 21
-     - scan chains: 0 to 3 core, 4 APB, 5 + 4s + c is chain *c* of slice *s*
+     - scan chains: 0 to 3 core, 4 APB, 5 + 4s + c is chain *c* of slice *s*;
+       shifted and read only in mode ``shift``, at 10 ns. In ``func``
+       ``scan_in`` is not captured and ``scan_out`` is undefined.
 
 Fragment format
 ---------------

@@ -59,7 +59,12 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(RAE_SCRIPTS)/top_pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
-export PLACE_DENSITY = 0.60
+# The top's cells gather at the head of the gap, where the fragment pins,
+# the band and the slices' pins meet. At a target density of 0.60 that
+# cluster was packed, and with the tree's hold buffers added global routing
+# did not converge there (runs top-4 and top-5), while most of the band
+# stayed empty. A lower target spreads it over more of the band.
+export PLACE_DENSITY = 0.40
 # Global routing of the placed top leaves the band at under 60% of its tracks
 # with no overflow, so the placer's routability passes, which take most of
 # its time here, are left out.
