@@ -1,5 +1,7 @@
 #!/bin/bash
-# Give each committed, unmodified file the time of the last commit that changed it.
+# Give each committed, unmodified file the time of the last commit that changed
+# it, unless it is dated earlier already. Dates only move back, so that a
+# result made from a file's present content before its commit stays current.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 git rev-parse --git-dir >/dev/null 2>&1 || exit 0
@@ -17,7 +19,7 @@ while IFS= read -r line; do
     stamp=${BASH_REMATCH[1]}
   elif [[ -n $line && -z ${seen[$line]:-} ]]; then
     seen[$line]=1
-    if [[ -f $line && -z ${modified[$line]:-} ]]; then
+    if [[ -f $line && -z ${modified[$line]:-} ]] && (( $(stat -c %Y "$line") > stamp )); then
       touch -m -d "@$stamp" "$line"
       count=$((count + 1))
     fi

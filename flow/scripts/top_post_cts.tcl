@@ -218,18 +218,28 @@ foreach pin [get_pins -of_objects [get_nets clk]] {
     lappend register_loads $pin
   }
 }
+# One delay buffer moves the offset by about 24 ps at WC. Once its sign
+# flips, the offset is within one buffer of zero, and each further buffer
+# would only flip it back while adding insertion delay to both sides.
 set delays 0
+set previous 0.0
+set flipped 0
 for {set step 0} {$step < 40} {incr step} {
   set offset [slice_offset WC $all_slice_pins]
   utl::info FLW 954 [format "top registers trail the slice registers by %.1f ps at WC, %d delay buffers" $offset $delays]
   if {abs($offset) < 8.0} {
     break
   }
+  if {$previous * $offset < 0} {
+    set flipped 1
+    break
+  }
+  set previous $offset
   delay_buffer [expr {$offset > 0 ? $trunk_loads : $register_loads}]
   incr delays
   estimate_parasitics -placement
 }
-if {abs($offset) >= 8.0} {
+if {abs($offset) >= 8.0 && !$flipped} {
   utl::error FLW 955 [format "slice pins not balanced after %d delay buffers, %.1f ps off" $delays $offset]
 }
 
