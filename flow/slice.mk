@@ -41,7 +41,7 @@ slice-route: slice-grt
 	$(SLICE_ORFS) route 'DONT_USE_CELLS=$(RAE_DONT_USE)'
 
 slice-final: slice-route
-	$(call slice_restart,$(SLICE_LOGS)/6_report.log,$(SLICE_SCRIPTS)/slice_final.tcl)
+	$(call slice_restart,$(SLICE_LOGS)/6_report.log,$(addprefix $(SLICE_SCRIPTS)/,unique_names.tcl slice_final.tcl))
 	$(SLICE_ORFS) finish 'DONT_USE_CELLS=$(RAE_DONT_USE)'
 
 slice-gds: slice-final

@@ -68,7 +68,7 @@ top-clean-route:
 # FINISHING
 # The slice's GDS is merged into the top's.
 top-final: top-route
-	$(call top_restart,6_1_fill.odb,$(addprefix $(TOP_SCRIPTS)/,top_final.tcl top_final_report.tcl))
+	$(call top_restart,6_1_fill.odb,$(addprefix $(TOP_SCRIPTS)/,unique_names.tcl top_final.tcl top_final_report.tcl))
 	$(TOP_ORFS) finish 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)'
 
 top-gds: top-final

@@ -81,4 +81,5 @@ export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_GLOBAL_ROUTE_TCL = $(RAE_SCRIPTS)/slice_pre_grt.tcl
 
 # FINAL
+export PRE_FINAL_REPORT_TCL = $(RAE_SCRIPTS)/unique_names.tcl
 export POST_FINAL_REPORT_TCL = $(RAE_SCRIPTS)/slice_final.tcl

@@ -48,7 +48,7 @@ foreach name $endpoints {
     continue
   }
   for {set count 0} {$count < 8 && [get_property $pin slack_min] < $margin} {incr count} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
     incr buffers
   }
 }

@@ -1,3 +1,5 @@
+source $::env(RAE_SCRIPTS)/unique_names.tcl
+
 # SUPPLY LAYERS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 # (PSM-0021). The values are those of the extraction rules.
