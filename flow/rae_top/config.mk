@@ -98,6 +98,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RAE_SCRIPTS)/top_post_cts.tcl
 export RAE_SLICE_LATENCY = $(WORK_HOME)/slice_latency.tcl
 
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(RAE_SCRIPTS)/top_pre_grt.tcl
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(RAE_SCRIPTS)/top_final.tcl
 export POST_FINAL_REPORT_TCL = $(RAE_SCRIPTS)/top_final_report.tcl
