@@ -6,3 +6,19 @@
 # them. The router's own estimate was that 22% would do; detailed routing
 # then has the rest of each layer.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.22
+
+# CLOCK NET RULES
+# The tree builder gives the root nets of each tree a rule of double spacing.
+# With 48 gated branches of the merge buffers crossing the head of the gap
+# beside the group table's RAM, global routing of run top-6 overflowed there
+# by hundreds of tracks on those nets, dropped their rules one by one in its
+# overflow passes, and then stopped on GRT-0183 (heap underflow in 3D maze
+# routing). The rules are taken off before global routing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 970 "non-default rules taken off $ndr_nets clock nets"
