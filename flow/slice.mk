@@ -58,8 +58,8 @@ slice-eco-round:
 	$(call slice_restart,$(SLICE_RESULTS)/6_1_fill.odb,$(SLICE_SCRIPTS)/slice_eco.tcl $(SLICE_BASE_RESULTS)/6_final.odb)
 	test -f $(SLICE_RESULTS)/6_1_fill.odb || \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/slice_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    RAE_ECO_ODB=$(SLICE_BASE_RESULTS)/6_final.odb RAE_ECO_SDC=$(SLICE_BASE_RESULTS)/6_final.sdc 'DONT_USE_CELLS=$(RAE_DONT_USE)'
-	$(SLICE_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE)'
+	    RAE_ECO_ODB=$(SLICE_BASE_RESULTS)/6_final.odb RAE_ECO_SDC=$(SLICE_BASE_RESULTS)/6_final.sdc 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)'
+	$(SLICE_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)'
 
 # Clock arrivals at both corners, on the routed slice by default.
 CLOCKS_STAGE = 6_final

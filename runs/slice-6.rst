@@ -113,13 +113,95 @@ area from 11,662 to 13,566 um2 (16,731 buffers in all). At global routing
 the mean insertion was 386 ps at WC and 252 ps at BC, with the port
 registers 22 ps early to 49 ps late against the mean at WC.
 
+Detailed routing and final report
+---------------------------------
+
+The first detailed route was killed by the kernel for memory 30 minutes in
+(21 GB, while other sessions held about 24 GB); the second had reached 70%
+of its first pass with 12,621 markers when its run ended. The third ran
+alone in memory on ten threads (commit 85a9b43 of the flow, the same
+database) and took 3 h 40 min, with a peak of 34.6 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time
+   * - 0
+     - 31,805 (M2 eolKeepOut 8,217, M2 recheck 5,459, M2 short 2,807)
+     - 49 min
+   * - 1
+     - 4,382
+     - 72 min
+   * - 2
+     - 3,267
+     - 54 min
+   * - 3
+     - 793 at 90%, then 3
+     - 30 min
+   * - stubborn tiles to 64
+     - 2
+     - 10 min
+
+The two left are the same in both RAM stacks (``5_route_drc.rpt``)::
+
+  violation type: Metal Spacing
+    srcs: inst:u_rob/u_rob0/u_macro net:u_rob/u_rob1/macro_rdata\[0\]
+    bbox = (34.2940, 47.9040) - (34.3300, 47.9520) on Layer M4
+
+The lowest read-data pin of the upper RAM of each stack lies 0.036 um from
+the lower RAM's edge, where its M4 wire cannot keep its spacing to that
+RAM's obstruction. The stacks need a gap of a track or more between their
+RAMs (``slice_macros.tcl``); that is a new placement, and it is not done.
+
+The final report (``6_corners.rpt``, SPEF read for each corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - check
+     - worst (ps)
+     - total (ps)
+     - failing endpoints
+   * - WC
+     - setup
+     - -49.7
+     - -1,102.1
+     - 52
+   * - WC
+     - hold
+     - +0.1
+     - 0
+     - 0
+   * - BC
+     - setup
+     - +254.4
+     - 0
+     - 0
+   * - BC
+     - hold
+     - -9.1
+     - -233.2
+     - 117
+
+The worst setup path is the one of global routing, now 20 ps worse on
+extracted wires: ``in_tag[52]`` arrives 350 ps after the mean clock,
+fans out through a BUFx24 to 20 comparators of ``u_lines`` (194 ps of slew
+after 64 ps of wire), runs through five levels of OR to ``arrive_line`` and
+compares again in ``u_ingress``: the whole line lookup sits in one cycle
+behind the port budget. Closing it needs either
+the lookup a cycle later in the RTL or the ECO stage's repair on extracted
+parasitics; neither is done in this run. The design area is 19,790 um2 (56%
+of the core) with 203,638 instances including fill; 2,629 nets were renamed
+apart from instances of the same name before the final views
+(``unique_names.tcl``).
+
+The layout picture ``slice_route.png`` is the flow's own routing image of
+this database (final report), scaled down.
+
 Not done
 --------
 
-- The first detailed route was killed by the kernel for memory 30 minutes
-  in (21 GB, while other sessions held about 24 GB). The second had reached
-  70% of its first pass with 12,621 markers when the run ended.
-- Fill, the final report, GDS, the views at WC, TC and BC, the sign-off run
-  and the ECO stage (``make slice-eco``) have not run.
-- SLVT share was not measured on this database. The repair logs give about
-  1%.
+- The ECO stage (``make slice-eco``) has not run.

@@ -55,6 +55,9 @@ foreach name $endpoints {
 utl::info FLW 980 "[llength $endpoints] endpoints under the hold margin, $buffers buffers"
 
 # REPAIR THE REST
+# Slew first (sign-off of slice-6 found 19 pins over the 320 ps limit at SS,
+# behind the ingress's long nets), then setup and hold.
+repair_design_helper
 repair_timing_helper -max_buffer_percent 2
 
 # Unchanged cells are locked while the new and resized ones are legalized,
