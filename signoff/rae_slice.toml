@@ -5,10 +5,15 @@ design = "designs/rae_slice.json"
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
+# The routed slice of the flow, or with -D variant=eco the same database
+# after the ECO stage (make slice-eco), which keeps the synthesized netlist.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/rae_slice/results/asap7/rae_slice/base/1_2_yosys.v"
-odb = "build/flow/rae_slice/results/asap7/rae_slice/base/6_final.odb"
-gds = "build/flow/rae_slice/results/asap7/rae_slice/base/6_final.gds"
+odb = "build/flow/rae_slice/results/asap7/rae_slice/$variant/6_final.odb"
+gds = "build/flow/rae_slice/results/asap7/rae_slice/$variant/6_final.gds"
 
 # Slice budgets: every input is launched and every output captured by a band
 # register of the top, up to 290 um of buffered wire away.
