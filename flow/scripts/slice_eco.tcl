@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+# The route stage's variables leave out the hold margin, which the repairs
+# here need as the tree and global routing had it.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 erase_non_stage_variables route
+set ::env(HOLD_SLACK_MARGIN) $hold_margin
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RAE_ECO_ODB)
