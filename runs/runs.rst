@@ -9,7 +9,7 @@ speed, and the top's figure there is dominated by those paths. From slice-5
 on, the flow gives the test controls nine core cycles, as they change only
 under the 10 ns shift clock. From slice-6 on, the clock tree is built and
 hold is repaired at WC and BC; figures after the tree are with propagated
-clocks. Records: ``slice-2.rst``, ``slice-6.rst``, ``top-4.rst``.
+clocks. Figures marked sign-off come from the whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -96,14 +96,14 @@ clocks. Records: ``slice-2.rst``, ``slice-6.rst``, ``top-4.rst``.
      - 7,239 of cells placed, 72.3% of the core with slices and RAMs
    * - slice-6
      - ``rae_slice``
-     - 43034ae (flow)
-     - global route (detailed route unfinished)
-     - -29.6 at global route (+7.4 after the tree)
-     - -339
-     - +3.0 over WC and BC
+     - 43034ae (flow), RTL f5fc465
+     - GDS and whole sign-off run
+     - -34.4 at sign-off, SS (-29.6 at global route, +7.4 after the tree)
+     - -484 at sign-off
+     - -9.6 at FF, -7.8 at SS (sign-off)
      - none
-     - not run
-     - 13,566 of cells, 56.1% of the core
+     - 2 router markers (M4, RAM stacks); deck 0
+     - 13,469 of cells, 56.1% of the core, 87,504 cells
    * - top-4
      - ``rae_top``
      - c42f313 (flow)
@@ -114,7 +114,29 @@ clocks. Records: ``slice-2.rst``, ``slice-6.rst``, ``top-4.rst``.
      - not read
      - not run
      - 58,271 cells after the tree
+   * - top-5
+     - ``rae_top``
+     - 37b8253 (flow)
+     - clock tree with delay cells for hold; global route stopped
+     - -254.9 after the tree, all scan ports
+     - -1,624
+     - +4.97, 9,113 buffers
+     - not converged in 16 min
+     - not run
+     - as top-4
+   * - top-6
+     - ``rae_top``
+     - f0c133e (flow), RTL f5fc465
+     - global route; detailed route unfinished
+     - +7.0 after the tree; -322.7 at global route without its repair
+     - -20,086 at global route
+     - +5.0 after the tree, 9,770 buffers
+     - none (20.5% of tracks)
+     - not run
+     - 51,511 cells at global route
 
-Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1), and
-``slice_grt.png`` (slice-6 at global routing) and ``top_cts.png`` (top-4 after
-its tree).
+Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
+``slice_grt.png`` (slice-6 at global routing), ``slice_route.png`` (slice-6
+routed, the flow's own routing image) and ``top_cts.png`` (top-4 after its
+tree). Records: ``slice-2.rst``, ``slice-6.rst``, ``top-4.rst``,
+``top-5.rst``, ``top-6.rst``.

@@ -37,3 +37,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is part of every level's test interface in the plan; the slice's clock gates take their test enable from scan_en, which equals test_mode in both modes, so the slice reads only scan_en"

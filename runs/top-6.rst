@@ -1,0 +1,69 @@
+top-6: spread placement, scan data timed in shift, routed
+=========================================================
+
+The top was placed again with the placer's target density lowered from 0.60
+to 0.40 and with a setup false path on ``scan_in`` and ``scan_out`` outside
+mode ``shift`` (commit f117d1c), then built its tree with the delay cells
+for hold (as top-5), and was routed. Slice views: the slice's database after
+its tree in slice-6, one corner a session; the slice's insertion, 318.5 ps
+at WC and 202.1 ps at BC, is the figure of top-4. Four threads.
+
+Placement and tree
+------------------
+
+The placement's setup repair ended at 0.0 ps with 210 cells resized, since
+the scan ports no longer set the figure. The tree's balance between the
+top's registers and the slice pins swung between -16.0 and +8.1 ps at WC,
+adding a delay buffer to each side in turn, and was stopped at 26 buffers;
+the loop now stops at the first change of sign (commit 2f9770f), which
+left +9.4 ps with 7 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - registers: mean / min / max (ps)
+     - skew (ps)
+     - top registers minus slice registers (ps)
+   * - WC
+     - 611.6 / 555.3 / 665.1
+     - 109.9
+     - +9.4
+   * - BC
+     - 366.1 / 338.7 / 404.3
+     - 65.6
+     - -27.8
+
+After the tree, setup was +7.0 ps and hold +5.0 ps against the 5 ps
+margin, with 9,770 hold buffers for 9,589 endpoints.
+
+Global routing
+--------------
+
+The flow's first global route ran its overflow passes for more than twenty
+minutes. A route of the same database in a session of its own, with a
+congestion report, ended with three gcells in the band east of the gap, one
+track over each, at 21.9% of all tracks in use; the router suggested a
+layer adjustment of 22% in place of 25%, which the next attempt took
+(commit 9817937). That attempt overflowed by hundreds of tracks beside the
+group table's RAM at the head of the gap, on root nets of the merge
+buffers' 48 gated trees, which carry the tree builder's double-spacing rule;
+it dropped those rules one at a time and then stopped:
+
+::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_merge\/g_slice\[0\]...
+  [ERROR GRT-0183] Net east_data\[24\]: heap underflow during 3D maze routing.
+
+With the rules taken off all 363 clock nets before routing (commit
+5368b20), global routing converged after four overflow passes with no
+overflow, at 20.5% of the tracks (M2 26.6%, M4 27.4%, M6 23.7%).
+
+The flow's repair on global-route parasitics then repaired setup to
++0.17 ps and went on to 3,872 hold endpoints at about 20 a minute, the
+worst (-80 ps, ``u_slice1`` output data into ``u_merge``) not moving. It was
+stopped and the top routed without it (commit f0c133e). Without that
+repair, global routing reads -322.7 ps of setup (TNS -20,086 ps), the worst
+on the APB-to-core crossing bound, where a 690 ps slew on a long wire that
+the placement's estimate had judged fine now costs 232 ps. The next run
+keeps a setup-only repair after global routing.

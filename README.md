@@ -8,26 +8,29 @@ The slice after placement (run slice-3): reorder RAMs on the west edge, partial-
 
 ## Status
 
-The design is **not signed off**. Both levels have been synthesized at full size, floorplanned and placed at 900 MHz with scan chains stitched. The slice has its clock tree and two-corner hold repair and has been routed globally (run slice-6); the top has its clock trunk and tree (run top-4). Detailed routing, GDS, the slice's routed views and the whole sign-off run have not finished yet, and the RTL is not frozen. Every open item stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The slice has been carried to GDS and through the whole sign-off run (run slice-6): it fails setup by 34.4 ps at SS on one path family (the in_tag line lookup), hold by up to 9.6 ps on slice inputs, two routing markers between stacked RAMs, clock-pin slew on 8 pins, data slew on 19 pins, and the RTL comparison on 1,638 registers that gatesim and equivalence do not confirm; everything else passes, including DRC, LVS, antennas, IR drop and the bench on the final netlist. An ECO round on the routed slice (`make slice-eco`) repaired setup and hold on extracted parasitics before its reroute. The top (run top-6) is placed, has its tree and is routed globally with no overflow; its detailed route, GDS and sign-off run have not finished. The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| core clock at SS with 5% OCV and uncertainty, slice | WNS no worse than -55 ps at placement | -3.0 ps after the placement's setup repair | run slice-5, commit d93f34b |
-| core clock at SS with 5% OCV and uncertainty, top | WNS no worse than -55 ps at placement | 0.0 ps after the placement's setup repair | run top-3, commit d93f34b |
-| throughput at 4 lanes | 1,000 fragments per kcycle | 1,000 | bench `workload`, commit 3019141 |
+| core clock at SS with 5% OCV and uncertainty, slice | WNS 0 at sign-off | -34.4 ps setup (36 endpoints), in func | run slice-6, sign-off |
+| hold at SS and FF, slice | WNS 0 at sign-off | -7.8 ps at SS, -9.6 ps at FF (245 endpoints at FF) | run slice-6, sign-off |
+| core clock at SS with 5% OCV and uncertainty, top | WNS 0 | +7.0 ps after the tree; -322.7 ps at global route without the flow's repair there | run top-6 |
+| throughput at 4 lanes | 1,000 fragments per kcycle | 1,000 | sign-off bench of slice-6 |
 | RTL line and branch coverage | 90% | slice 100% lines and branches, top 100% lines and 99.7% branches | signoff coverage on both levels, bench of commit 1d02dc1 |
 | mutants caught, top draw | 85% of 30, 70% of 20 in control | 97%, 95% | signoff mutants on rae_top, bench of commit 1d02dc1 |
 | mutants caught, slice draw | 85% of 30, 70% of 20 in control | 93%, 95% | signoff mutants on rae_slice, bench of commit 1d02dc1 |
-| slice cells | 28,000 (estimate) | 65,779 after synthesis at 4 lanes | runs/runs.rst |
+| slice cells | 28,000 (estimate) | 67,377 after synthesis at 4 lanes; 87,504 placed with the tree and hold buffers | run slice-6, sign-off |
 | in-order latency | 18 cycles | 18 (first sum at edge 14, last at 17) | doc/slice.rst, bench `pipeline` |
-| SLVT share | at most 28% of cells | slice 1.4% after its tree, top 0.0% placed (`make slvt-share` on those databases) | runs slice-6, top-4 |
-| slice starting utilization | 46% | 46.1%: 16,258 um2 of cells and RAMs after synthesis over a 187.8 x 187.7 um core; 50.5% after placement | run slice-3 |
+| SLVT share | at most 28% of cells | slice 1.41% routed, top 0.80% at global route, block 1.33% (`make slvt-share`) | runs slice-6, top-6 |
+| slice starting utilization | 46% | 46.1%: 16,258 um2 of cells and RAMs after synthesis over a 187.92 x 187.65 um core; 56.1% routed | run slice-3, slice-6 |
 | top channels | at most 12 um | 10.4 um (flow/rae_top/config.mk) | run top-1 |
-| static IR drop | 0.5% slice, 2.5% top | not run yet (`make ir-split` reads both sign-off reports) | |
-| setup at SS after the slice's tree and at its global route | WNS 0 | +7.4 ps after the tree, -29.6 ps at global route | run slice-6 |
-| hold at WC and BC, slice | WNS 0 with 6 ps in hand | +3.0 ps at global route | run slice-6 |
-| scan chains flush | every chain | 4 slice chains and 21 top chains on the stitched placements (`make scan-flush`) | runs slice-6, top-4 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.39% (2.7 mV); top not run | run slice-6, sign-off |
+| slice power | about 175 mW for the block | 44.0 mW a slice at 900 MHz on the bench's workload, 26.3 mW of it RAM (estimate: RAMs typical-only) | run slice-6, sign-off |
+| slice DRC and LVS | clean beyond a stock block's classes | DRC 0 (30,513 markers in 14 stock-block rules not judged, 76 of 380 windows); LVS pass | run slice-6, sign-off |
+| scan chains flush | every chain | slice's 4 chains on its final netlist; top's 21 chains on the stitched placement of top-4 (`make scan-flush`) | runs slice-6, top-4 |
 | no control output unknown after reset | none | none, both levels (`make reset-four-state`, Icarus) | commit 1d02dc1 |
+
+RTL freeze: declared at commit f5fc465, the last that changed `rtl/`. The runs called for no RTL change that the flow could not make: the worst setup path, the in_tag line lookup (-34.4 ps), was repaired on the routed slice by the ECO stage's resizing and cloning (+0.5 ps on extracted parasitics before its reroute); moving the lookup a cycle later stays the fallback if the rerouted slice misses. The RTL comparison's 1,638 registers are open and not diagnosed (signoff/pending). Slice outline at 46% starting utilization from that netlist: die 190.08 x 189.81 um (36,079 um2), core 187.92 x 187.65 um (35,263 um2). Top outline from it (3.5:1): die 859.248 x 248.67 um (213,670 um2), with four slices, two 10.4 um channels, a 75.6 um centre gap and a 56.7 um band (doc/floorplan.rst).
 
 `LANES` stays at 4, the least that the specification accepts: the slice synthesizes to 65,779 cells there, well above the 28,000 estimate, because its ingress queue and line table hold about 10,600 of its 17,700 flops.
 
