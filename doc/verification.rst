@@ -667,7 +667,14 @@ chains. The top's report lists chains 0 to 4, and chains 5 to 20 were taken
 from the slice's report. The top is simulated with the stitched slice
 netlist in each of its four slice instances, and Verilator builds the slice
 once as a hierarchical block. The slice after its clock tree (``4_cts``)
-passes in the same way.
+passes in the same way, and so does the slice's final netlist of run
+slice-6 (``6_final.odb``, with its 16,731 hold buffers and fill; 232 s on one
+thread). The first flush of that run's netlist, taken after global routing,
+stopped in Verilator on ``Instance has the same name as variable:
+'hold_mend21853'``: the hold step had given buffers and their nets one
+prefix, and 2,629 nets carried an instance's name. The flow now renames them
+before the final views (``flow/scripts/unique_names.tcl``). The top's final
+netlist has not been flushed, as the top is not routed yet.
 
 .. list-table:: Run times on one thread
    :header-rows: 1
