@@ -201,7 +201,40 @@ apart from instances of the same name before the final views
 The layout picture ``slice_route.png`` is the flow's own routing image of
 this database (final report), scaled down.
 
-Not done
+Sign-off
 --------
 
-- The ECO stage (``make slice-eco``) has not run.
+The whole sign-off run on this database (``signoff run
+signoff/rae_slice.toml``, 47 minutes) passed lock, design, bench, coverage,
+mutants, size, crossings, sdc, constrained, exceptions and goals, and found
+nothing to fail in gatesim, equiv, placement, macros, grid, antenna, power,
+IR (0.39%, 2.7 mV), DRC (0 markers; 30,513 in 14 rules that stock blocks
+break too, on 76 of 380 windows), LVS, corners and parasitics. Open:
+
+- slack: setup -34.4 ps at SS in func (36 endpoints, the ``in_tag`` lookup);
+  hold -7.8 ps at SS and -9.6 ps at FF in both modes (245 endpoints at FF,
+  ``in_data`` into the ingress entries);
+- routing: the two M4 markers above;
+- clocks: clock-pin slew at TT of 72.4 ps against 60 on 8 pins of
+  ``u_lines`` (``g_line[19].count_q``);
+- electrical: 19 pins over the 320 ps slew limit at SS (worst
+  ``u_ingress/place6157/A``, 329.5 ps);
+- structure: ``test_mode`` unread; listed under ``[[allow]]`` after this run;
+- rtl: 1,638 of 17,717 registers' next states differ from the RTL, and 28
+  registers on each side have no partner (``u_ingress`` entry flags and
+  slots, ``u_credit.in_stall``); gatesim and equiv pass on the same netlist,
+  and the cause is not diagnosed;
+- record: no row in ``runs/signoff.csv`` yet.
+
+ECO round
+---------
+
+``make slice-eco`` read this database, extracted it, and read the same
+slack as the final report (-49.7 ps setup at WC, -9.1 ps hold at BC). Hold
+buffers went in front of 1,280 endpoints with setup to spare (1,332
+buffers), slew repair fixed two nets, and the timing repair took setup to
++0.5 ps (26 resized, 3 cloned, 11 pin swaps) and hold to +6.0 ps with 25
+more buffers, all on the extracted parasitics before rerouting. Its
+detailed route ran the whole slice on four threads and had not finished
+its first pass after 20 minutes, so it was stopped to leave the machine to
+the top's route: the ECO's database, GDS and sign-off do not exist.

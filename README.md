@@ -8,7 +8,7 @@ The slice after placement (run slice-3): reorder RAMs on the west edge, partial-
 
 ## Status
 
-The design is **not signed off**. The slice has been carried to GDS and through the whole sign-off run (run slice-6): it fails setup by 34.4 ps at SS on one path family (the in_tag line lookup), hold by up to 9.6 ps on slice inputs, two routing markers between stacked RAMs, clock-pin slew on 8 pins, data slew on 19 pins, and the RTL comparison on 1,638 registers that gatesim and equivalence do not confirm; everything else passes, including DRC, LVS, antennas, IR drop and the bench on the final netlist. An ECO round on the routed slice (`make slice-eco`) repaired setup and hold on extracted parasitics before its reroute. The top (run top-6) is placed, has its tree and is routed globally with no overflow; its detailed route, GDS and sign-off run have not finished. The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The slice has been carried to GDS and through the whole sign-off run (run slice-6): it fails setup by 34.4 ps at SS on one path family (the in_tag line lookup), hold by up to 9.6 ps on slice inputs, two routing markers between stacked RAMs, clock-pin slew on 8 pins, data slew on 19 pins, and the RTL comparison on 1,638 registers that gatesim and equivalence do not confirm; everything else passes, including DRC, LVS, antennas, IR drop and the bench on the final netlist. An ECO round on the routed slice (`make slice-eco`) repaired setup to +0.5 ps and hold to +6.0 ps on extracted parasitics; its reroute did not finish in the time left. The top (run top-6) is placed, has its tree and is routed globally with no overflow; its detailed route, GDS and sign-off run have not finished. The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
