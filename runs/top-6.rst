@@ -67,3 +67,43 @@ repair, global routing reads -322.7 ps of setup (TNS -20,086 ps), the worst
 on the APB-to-core crossing bound, where a 690 ps slew on a long wire that
 the placement's estimate had judged fine now costs 232 ps. The next run
 keeps a setup-only repair after global routing.
+
+Detailed routing and final report
+---------------------------------
+
+Detailed routing started on four threads beside the slice's ECO and was
+restarted on eleven once that stopped; it took 1 h 31 min with a peak of
+28.1 GB and ended clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+   * - 0
+     - 21,137 (M2 eolKeepOut 3,195, M2 recheck 2,935, M2 short 2,323)
+   * - 1
+     - 3,251
+   * - 2
+     - 2,060
+   * - 3
+     - 45
+   * - 4 and stubborn tiles
+     - 9, then 0
+
+The final stage merged the slice's GDS of slice-6 (``6_final.gds``,
+commit f0c133e of the flow), renamed 6 nets apart from instances of the same
+name, and reported 154,271 um2 of design area (73% of the core with the
+slices and RAMs) and a static drop of 1.64% (10.3 mV) from the M9 straps.
+Its timing, with the SPEF read for each corner (``6_corners.rpt``)::
+
+  WC setup WNS -347.0 ps TNS -27512.4 ps, hold WNS -203.4 ps TNS -28049.8 ps
+  BC setup WNS 81.9 ps TNS 0.0 ps, hold WNS -165.5 ps TNS -110667.1 ps
+
+Both follow from the two shortcuts of this run: no repair after global
+routing (setup, long wires of the crossing bounds and the band), and a tree
+balanced against the slice's post-tree views and latency with hold repaired
+on placement parasitics only (hold at the slice ports). The picture
+``top_route.png`` is the flow's own routing image of this database, scaled
+down.
+
