@@ -268,3 +268,25 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 reason = "both resets are asynchronous at the pins and pass a two-flop synchronizer in each domain that uses them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.acknowledge", "u_regs.interrupt"]
+reason = "the APB access's request into the core, its acknowledge back and the interrupt level each enter a two-flop synchronizer of the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write"]
+reason = "address, data and direction are held stable from before the request rises until the acknowledge returns, and the core reads them only once its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_rdata", "u_regs.response_error"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "the core holds the response before it raises the acknowledge, and the APB side loads it only once its synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "outside shift no SI pin is selected (scan_en is 0 and an SDFH captures D), so the slices' chains take nothing from scan_in; its setup is left to mode shift, which makes the port asynchronous in func"
