@@ -2,32 +2,32 @@
 
 Saltpond-RAE is the deterministic remote-accumulate engine of the NIC, in ASAP7 at 900 MHz. It takes 512-bit accumulate fragments from the fabric port, checks each origin's sequence, parks fragments in four hardened slices until their origin is next in canonical order for their line, adds them in binary32 with round to nearest even, and writes each completed 64-byte line to the host interface. Every line is summed in ascending origin order, so results are bitwise identical for any arrival order.
 
-![Slice placement](runs/slice_place.png)
+![Top routed](runs/top_route.png)
 
-The slice after placement (run slice-3): reorder RAMs on the west edge, partial-sum RAMs on the east edge, adder lanes between them, ingress and tables under the north-edge pins.
+The top routed (run top-6), in the flow's own routing image: four slices on the south edge, the band with the spine over them, the centre gap with its RAMs, ingress, check, merge and APB logic, the line-write pins south of the gap.
 
 ## Status
 
-The design is **not signed off**. The slice has been carried to GDS and through the whole sign-off run (run slice-6): it fails setup by 34.4 ps at SS on one path family (the in_tag line lookup), hold by up to 9.6 ps on slice inputs, two routing markers between stacked RAMs, clock-pin slew on 8 pins, data slew on 19 pins, and the RTL comparison on 1,638 registers that gatesim and equivalence do not confirm; everything else passes, including DRC, LVS, antennas, IR drop and the bench on the final netlist. An ECO round on the routed slice (`make slice-eco`) repaired setup to +0.5 ps and hold to +6.0 ps on extracted parasitics; its reroute did not finish in the time left. The top (run top-6) is placed, has its tree and is routed globally with no overflow; its detailed route, GDS and sign-off run have not finished. The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The slice has been carried to GDS and through the whole sign-off run (run slice-6): it fails setup by 34.4 ps at SS on one path family (the in_tag line lookup), hold by up to 9.6 ps on slice inputs, two routing markers between stacked RAMs, clock-pin slew on 8 pins, data slew on 19 pins, and the RTL comparison on 1,638 registers that gatesim and equivalence do not confirm; everything else passes, including DRC, LVS, antennas, IR drop and the bench on the final netlist. An ECO round on the routed slice (`make slice-eco`) repaired setup to +0.5 ps and hold to +6.0 ps on extracted parasitics; its reroute did not finish in the time left. The top (run top-6) is routed clean to GDS with the slice's GDS merged in. Its sign-off timing reads -388.6 ps of setup and -252.8 ps of hold at SS, because that run skipped the repair after global routing and balanced its tree to the slice's post-tree views; equivalence, the RTL comparison, crossings and the grid pass, and the scan chains of both final netlists flush. The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
 | core clock at SS with 5% OCV and uncertainty, slice | WNS 0 at sign-off | -34.4 ps setup (36 endpoints), in func | run slice-6, sign-off |
 | hold at SS and FF, slice | WNS 0 at sign-off | -7.8 ps at SS, -9.6 ps at FF (245 endpoints at FF) | run slice-6, sign-off |
-| core clock at SS with 5% OCV and uncertainty, top | WNS 0 | +7.0 ps after the tree; -322.7 ps at global route without the flow's repair there | run top-6 |
+| core clock at SS with 5% OCV and uncertainty, top | WNS 0 at sign-off | -388.6 ps setup (227 endpoints) and -252.8 ps hold at SS, routed; +7.0 ps setup after the tree | run top-6, sign-off timing |
 | throughput at 4 lanes | 1,000 fragments per kcycle | 1,000 | sign-off bench of slice-6 |
 | RTL line and branch coverage | 90% | slice 100% lines and branches, top 100% lines and 99.7% branches | signoff coverage on both levels, bench of commit 1d02dc1 |
 | mutants caught, top draw | 85% of 30, 70% of 20 in control | 97%, 95% | signoff mutants on rae_top, bench of commit 1d02dc1 |
 | mutants caught, slice draw | 85% of 30, 70% of 20 in control | 93%, 95% | signoff mutants on rae_slice, bench of commit 1d02dc1 |
 | slice cells | 28,000 (estimate) | 67,377 after synthesis at 4 lanes; 87,504 placed with the tree and hold buffers | run slice-6, sign-off |
 | in-order latency | 18 cycles | 18 (first sum at edge 14, last at 17) | doc/slice.rst, bench `pipeline` |
-| SLVT share | at most 28% of cells | slice 1.41% routed, top 0.80% at global route, block 1.33% (`make slvt-share`) | runs slice-6, top-6 |
+| SLVT share | at most 28% of cells | slice 1.41%, top 0.80%, block 1.33%, on both final databases (`make slvt-share`) | runs slice-6, top-6 |
 | slice starting utilization | 46% | 46.1%: 16,258 um2 of cells and RAMs after synthesis over a 187.92 x 187.65 um core; 56.1% routed | run slice-3, slice-6 |
 | top channels | at most 12 um | 10.4 um (flow/rae_top/config.mk) | run top-1 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.39% (2.7 mV); top not run | run slice-6, sign-off |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.39% (2.7 mV) at sign-off; top 1.64% in the flow's final report (sign-off's ir check not read yet) | runs slice-6, top-6 |
 | slice power | about 175 mW for the block | 44.0 mW a slice at 900 MHz on the bench's workload, 26.3 mW of it RAM (estimate: RAMs typical-only) | run slice-6, sign-off |
 | slice DRC and LVS | clean beyond a stock block's classes | DRC 0 (30,513 markers in 14 stock-block rules not judged, 76 of 380 windows); LVS pass | run slice-6, sign-off |
-| scan chains flush | every chain | slice's 4 chains on its final netlist; top's 21 chains on the stitched placement of top-4 (`make scan-flush`) | runs slice-6, top-4 |
+| scan chains flush | every chain | slice's 4 chains and top's 21 chains on both final netlists (`make scan-flush`) | runs slice-6, top-6 |
 | no control output unknown after reset | none | none, both levels (`make reset-four-state`, Icarus) | commit 1d02dc1 |
 
 RTL freeze: declared at commit f5fc465, the last that changed `rtl/`. The runs called for no RTL change that the flow could not make: the worst setup path, the in_tag line lookup (-34.4 ps), was repaired on the routed slice by the ECO stage's resizing and cloning (+0.5 ps on extracted parasitics before its reroute); moving the lookup a cycle later stays the fallback if the rerouted slice misses. The RTL comparison's 1,638 registers are open and not diagnosed (signoff/pending). Slice outline at 46% starting utilization from that netlist: die 190.08 x 189.81 um (36,079 um2), core 187.92 x 187.65 um (35,263 um2). Top outline from it (3.5:1): die 859.248 x 248.67 um (213,670 um2), with four slices, two 10.4 um channels, a 75.6 um centre gap and a 56.7 um band (doc/floorplan.rst).
