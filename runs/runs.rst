@@ -127,16 +127,16 @@ clocks. Figures marked sign-off come from the whole sign-off run.
    * - top-6
      - ``rae_top``
      - f0c133e (flow), RTL f5fc465
-     - global route; detailed route unfinished
-     - +7.0 after the tree; -322.7 at global route without its repair
-     - -20,086 at global route
-     - +5.0 after the tree, 9,770 buffers
+     - GDS; sign-off timing, crossings and the groups of a whole run read
+     - -388.6 at sign-off, SS (+7.0 after the tree, -322.7 at global route)
+     - -33,220 at sign-off
+     - -252.8 at SS, -172.3 at FF (sign-off)
      - none (20.5% of tracks)
-     - not run
-     - 51,511 cells at global route
+     - 0 router markers
+     - 154,271 with slices and RAMs, 73% of the core; 51,511 top cells
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png`` (slice-6
-routed, the flow's own routing image) and ``top_cts.png`` (top-4 after its
-tree). Records: ``slice-2.rst``, ``slice-6.rst``, ``top-4.rst``,
+routed, the flow's own routing image), ``top_cts.png`` (top-4 after its
+tree) and ``top_route.png`` (top-6 routed, the flow's own routing image). Records: ``slice-2.rst``, ``slice-6.rst``, ``top-4.rst``,
 ``top-5.rst``, ``top-6.rst``.
