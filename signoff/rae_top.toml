@@ -290,3 +290,14 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "outside shift no SI pin is selected (scan_en is 0 and an SDFH captures D), so the slices' chains take nothing from scan_in; its setup is left to mode shift, which makes the port asynchronous in func"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide at word addresses, so the byte offset of apb_paddr is ignored (interface specification, top ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["frag_header[63]"]
+reason = "header bit 63 is reserved, sent as 0 and ignored by the engine (interface specification, fragment format)"
+
