@@ -107,3 +107,36 @@ on placement parasitics only (hold at the slice ports). The picture
 ``top_route.png`` is the flow's own routing image of this database, scaled
 down.
 
+
+Sign-off
+--------
+
+A whole ``signoff run signoff/rae_top.toml`` was started on this database,
+with the timing groups (slack, clocks, electrical, sdc, constrained,
+exceptions) also run apart (``--only``, own ``--out``). What they read:
+
+- slack: setup -388.6 ps at SS in func (227 of 29,510 endpoints; the worst
+  from the core reset synchronizer's output to ``u_slice0/rst_n``) and
+  -347.0 ps in shift (the APB-to-core bound of the path above); hold
+  -252.8 ps at SS and -172.3 ps at FF (3,682 endpoints at FF; the worst
+  from ``u_slice1/out_data[45]`` into ``u_merge``), in both modes.
+- electrical: 2,223 pins over the 320 ps slew limit at SS, the worst the SE
+  pins of the merge buffers' clock gates at 720 ps on the ``scan_en`` net,
+  and 5 output pins of ``u_regs`` over their capacitance limit.
+- crossings: 1,688 crossings had no entry: the APB access's request,
+  acknowledge and interrupt synchronizers, the held words they qualify, and
+  ``scan_in``, which the setup false path outside shift makes asynchronous
+  in func. With an entry for each (commit 14d189b)
+  the check passes on this netlist.
+- structure: ``apb_paddr[1:0]`` and ``frag_header[63]`` unread, as the
+  interface specification has them; listed under ``[[allow]]``, the check
+  passes.
+- macros: the routed slice's LEF differs from the one this run was built
+  with (obstructions of the implant layers and M1 to M6), as expected from
+  the post-tree views.
+- Nothing fails in bench, size, coverage, equiv, rtl, grid, antenna,
+  placement, parasitics or corners.
+
+``make scan-flush-top`` passes on the final netlist: 21 chains, 13,440 flops
+of the top and the slices' chains through the slice's final netlist
+(568 s on one thread).
