@@ -134,8 +134,13 @@ exceptions) also run apart (``--only``, own ``--out``). What they read:
 - macros: the routed slice's LEF differs from the one this run was built
   with (obstructions of the implant layers and M1 to M6), as expected from
   the post-tree views.
-- Nothing fails in bench, size, coverage, equiv, rtl, grid, antenna,
-  placement, parasitics or corners.
+- clocks: port registers up to 158.8 ps from the mean at SS against the
+  5% bound of 55.6 ps (943 of 1,705 over; worst ``u_merge/lw_valid``), and
+  clock-pin slew at TT up to 235.6 ps against 60 on 275 of 13,452 pins
+  (worst in ``u_steer``), in both modes.
+- Nothing fails in bench, size, coverage, gatesim, equiv, rtl, grid,
+  antenna, placement, power, parasitics, corners, sdc, constrained or
+  exceptions.
 
 ``make scan-flush-top`` passes on the final netlist: 21 chains, 13,440 flops
 of the top and the slices' chains through the slice's final netlist
