@@ -134,6 +134,9 @@ exceptions) also run apart (``--only``, own ``--out``). What they read:
 - macros: the routed slice's LEF differs from the one this run was built
   with (obstructions of the implant layers and M1 to M6), as expected from
   the post-tree views.
+- ir: static drop 3.45% on VDD (24.1 mV) and 2.86% on VSS against the
+  top's 2.5% share, worst at the sequence table's RAM at the west side of
+  the gap; the flow's own report had read 1.64%.
 - clocks: port registers up to 158.8 ps from the mean at SS against the
   5% bound of 55.6 ps (943 of 1,705 over; worst ``u_merge/lw_valid``), and
   clock-pin slew at TT up to 235.6 ps against 60 on 275 of 13,452 pins

@@ -24,7 +24,7 @@ The design is **not signed off**. The slice has been carried to GDS and through 
 | SLVT share | at most 28% of cells | slice 1.41%, top 0.80%, block 1.33%, on both final databases (`make slvt-share`) | runs slice-6, top-6 |
 | slice starting utilization | 46% | 46.1%: 16,258 um2 of cells and RAMs after synthesis over a 187.92 x 187.65 um core; 56.1% routed | run slice-3, slice-6 |
 | top channels | at most 12 um | 10.4 um (flow/rae_top/config.mk) | run top-1 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.39% (2.7 mV) at sign-off; top 1.64% in the flow's final report (sign-off's ir check not read yet) | runs slice-6, top-6 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.39% (2.7 mV); top 3.45% on VDD (24.1 mV) and 2.86% on VSS at the sequence table's RAM in the gap | runs slice-6, top-6, sign-off |
 | slice power | about 175 mW for the block | 44.0 mW a slice at 900 MHz on the bench's workload, 26.3 mW of it RAM (estimate: RAMs typical-only) | run slice-6, sign-off |
 | slice DRC and LVS | clean beyond a stock block's classes | DRC 0 (30,513 markers in 14 stock-block rules not judged, 76 of 380 windows); LVS pass | run slice-6, sign-off |
 | scan chains flush | every chain | slice's 4 chains and top's 21 chains on both final netlists (`make scan-flush`) | runs slice-6, top-6 |
