@@ -141,9 +141,10 @@ exceptions) also run apart (``--only``, own ``--out``). What they read:
   5% bound of 55.6 ps (943 of 1,705 over; worst ``u_merge/lw_valid``), and
   clock-pin slew at TT up to 235.6 ps against 60 on 275 of 13,452 pins
   (worst in ``u_steer``), in both modes.
-- Nothing fails in bench, size, coverage, gatesim, equiv, rtl, grid,
-  antenna, placement, power, parasitics, corners, sdc, constrained or
-  exceptions.
+- Nothing fails in bench, size, coverage, mutants, gatesim, equiv, rtl,
+  grid, antenna, placement, routing, LVS (the slice traced to its pins),
+  power, parasitics, corners, sdc, constrained or exceptions. DRC had not
+  reported when the runs ended.
 
 ``make scan-flush-top`` passes on the final netlist: 21 chains, 13,440 flops
 of the top and the slices' chains through the slice's final netlist
