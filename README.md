@@ -8,7 +8,7 @@ The top routed (run top-6), in the flow's own routing image: four slices on the 
 
 ## Status
 
-The design is **not signed off**. The slice has been carried to GDS and through the whole sign-off run (run slice-6): it fails setup by 34.4 ps at SS on one path family (the in_tag line lookup), hold by up to 9.6 ps on slice inputs, two routing markers between stacked RAMs, clock-pin slew on 8 pins, data slew on 19 pins, and the RTL comparison (1,638 registers differ or have no partner, while gatesim and equivalence pass on the same netlist); apart from these and the unrecorded figures, everything passes, including DRC, LVS, antennas, IR drop and the bench on the final netlist. An ECO round on the routed slice (`make slice-eco`) repaired setup to +0.5 ps and hold to +6.0 ps on extracted parasitics; its reroute did not finish in the time left. The top (run top-6) is routed clean to GDS with the slice's GDS merged in. Its sign-off timing reads -388.6 ps of setup and -252.8 ps of hold at SS, clock-port skew up to 158.8 ps and 2,223 pins over the slew limit, because that run skipped the repair after global routing and balanced its tree to the slice's post-tree views; equivalence, the RTL comparison, crossings and the grid pass, and the scan chains of both final netlists flush. The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The slice has been carried to GDS and through the whole sign-off run (run slice-6): it fails setup by 34.4 ps at SS on one path family (the in_tag line lookup), hold by up to 9.6 ps on slice inputs, two routing markers between stacked RAMs, clock-pin slew on 8 pins, data slew on 19 pins, and the RTL comparison (1,638 registers differ or have no partner, while gatesim and equivalence pass on the same netlist); apart from these and the unrecorded figures, everything passes, including DRC, LVS, antennas, IR drop and the bench on the final netlist. An ECO round on the routed slice (`make slice-eco`) repaired setup to +0.5 ps and hold to +6.0 ps on extracted parasitics; its reroute did not finish in the time left. The top (run top-6) is routed clean to GDS with the slice's GDS merged in. Its sign-off timing reads -388.6 ps of setup and -252.8 ps of hold at SS, clock-port skew up to 158.8 ps and 2,223 pins over the slew limit, because that run skipped the repair after global routing and balanced its tree to the slice's post-tree views; equivalence, the RTL comparison, crossings, the grid, routing, LVS and gatesim pass, its DRC had not reported when the runs ended, and the scan chains of both final netlists flush. The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
