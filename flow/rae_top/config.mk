@@ -93,6 +93,15 @@ export HOLD_SLACK_MARGIN = 5
 # Port budgets follow the tree, so timing is repaired in the hook, after the
 # constraints are read again with the tree built.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf clusters of at most 25 um. The tree builder's own choice was 50 um
+# (20 sinks), and global routing puts the leaf nets on M2 and M3, about 2.7
+# times the resistance that the tree is sized for (M5): on top-8, at global
+# routing, 139 of the 1,368 leaf nets on the register tree took 10 to 56 ps
+# from their buffer to the farthest clock pin at WC (clknet_leaf_85_clk_regs:
+# ten registers over 82 um), far from the tree step's estimate that hold was
+# repaired on.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 25
 export PRE_CTS_TCL = $(RAE_SCRIPTS)/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RAE_SCRIPTS)/top_post_cts.tcl
@@ -104,8 +113,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(RAE_SCRIPTS)/top_pre_grt.tcl
 # top-6 (the tree step had left none under its 5 ps margin) and worked
 # through them at about 20 a minute, with the worst, a slice output into the
 # merge buffers, stuck at -80 ps. It stays off, and the hook below repeats it
-# for design rules and setup only. Hold on extracted parasitics is read at
-# sign-off.
+# for design rules and setup, then for hold once the tree's cells are held in
+# place and the port registers are set.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(RAE_SCRIPTS)/top_post_grt.tcl
 

@@ -5,6 +5,73 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set res_aware {}
 append_env_var res_aware ENABLE_RESISTANCE_AWARE -resistance_aware 0
 
+# CLOCK TREE CELLS HELD IN PLACE
+# Each repair below legalises its new cells with detailed_placement, which
+# shifts their neighbours, and global routing then reroutes every net whose
+# pins moved. Those incremental reroutes do not keep the tree's upper nets to
+# their layer range: on top-8 the upper net clknet_4_13__leaf_clk_regs, on M4
+# to M7 after the first global route, ended on M2 to M4 (79 um of guides on
+# M2), and its registers were clocked up to 171 ps late. The cells that drive
+# clock nets (tree buffers and clock gates) are held in place while the
+# repairs run, so that the tree's upper nets keep their first routes. New
+# port tap buffers are not held.
+proc clock_drivers {} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  return $drivers
+}
+set held_clock_cells {}
+foreach inst [clock_drivers] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_clock_cells $inst
+  }
+}
+utl::info FLW 986 "[llength $held_clock_cells] clock tree cells held in place during the repairs"
+
+# Guides of the nets above the leaves (no register, clock gate or macro
+# among their loads), by layer, in um
+proc upper_clock_guides {} {
+  set lengths {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set upper 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([string match SDF* [$master getName]] ||
+          [string match ICG* [$master getName]] || [$master isBlock])} {
+        set upper 0
+        break
+      }
+    }
+    if {!$upper} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+    }
+  }
+  return [dict map {layer length} $lengths {format %.0f [microns $length]}]
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+utl::info FLW 987 "upper clock net guides after the first global route (um): [upper_clock_guides]"
+
 # DESIGN RULES
 estimate_parasitics -global_routing
 repair_design_helper
@@ -52,10 +119,6 @@ array unset ::rae_port_register
 foreach cell [concat [get_fanout -from $port_inputs -flat -only_cells -endpoints_only] \
                 [get_fanin -to [all_outputs] -flat -only_cells -startpoints_only]] {
   set ::rae_port_register([get_full_name $cell]) 1
-}
-
-proc microns {value} {
-  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 proc clock_gate {net} {
@@ -276,22 +339,40 @@ for {set step 0} {$step < 5} {incr step} {
   estimate_parasitics -global_routing
 }
 
+utl::info FLW 988 "upper clock net guides after the repairs (um): [upper_clock_guides]"
+
+# HOLD ON GLOBAL-ROUTE PARASITICS
+# The tree step repaired hold on placement parasitics. Hold is counted at
+# each corner on the routed clock nets, repaired there, and counted again.
+# The tree's cells stay held while the hold buffers are placed.
+proc count_hold {when} {
+  foreach corner $::env(CORNERS) {
+    set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    utl::info FLW 985 "hold at $corner on global-route parasitics $when: [llength $paths] endpoints under 0 ps, worst $worst"
+  }
+}
+estimate_parasitics -global_routing
+count_hold "before its repair"
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental {*}$res_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+estimate_parasitics -global_routing
+count_hold "after its repair"
+utl::info FLW 988 "upper clock net guides after the hold repair (um): [upper_clock_guides]"
+
+foreach inst $held_clock_cells {
+  $inst setPlacementStatus PLACED
+}
+
 # Repair and clock buffers start with open supply pins.
 global_connect
 
-estimate_parasitics -global_routing
 report_tns
 report_wns
-
-# HOLD ON GLOBAL-ROUTE PARASITICS
-# Not repaired here (see above), only counted at each corner, so that the run
-# shows how far the tree step's repair holds once the clock nets are routed.
-foreach corner $::env(CORNERS) {
-  set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
-  set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-  utl::info FLW 985 "hold at $corner on global-route parasitics: [llength $paths] endpoints under 0 ps, worst $worst"
-}
 
 # The flow wrote its guides before this hook.
 write_guides $::env(RESULTS_DIR)/route.guide
