@@ -7,6 +7,9 @@ design = "designs/rae_top.json"
 [vars]
 slice_views = "build/flow/rae_slice/results/asap7/rae_slice/base"
 slice_gds = "build/flow/rae_slice/results/asap7/rae_slice/base/6_final.gds"
+# The top's own results; a copy of an earlier run's final files can be judged
+# with -D top_results=FOLDER while the flow builds the next one.
+top_results = "build/flow/rae_top/results/asap7/rae_top/base"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -21,9 +24,9 @@ name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
 [files]
-synth = "build/flow/rae_top/results/asap7/rae_top/base/1_2_yosys.v"
-odb = "build/flow/rae_top/results/asap7/rae_top/base/6_final.odb"
-gds = "build/flow/rae_top/results/asap7/rae_top/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 [[macro]]
 name = "rae_slice"

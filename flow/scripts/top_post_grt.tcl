@@ -81,10 +81,116 @@ detailed_placement
 global_route -end_incremental {*}$res_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# CLOCK-PIN SLEW
+# Sign-off holds every clock pin to 60 ps of slew at the typical corner. On
+# top-9's global route, 480 register clock pins read over 60 ps at WC, up to
+# 288 ps: leaf nets of up to 140 um (clknet_leaf_54_clk_regs: nine registers
+# at x 528 to 542 um and eleven at 448 to 453 um, its buffer between them at
+# 488 um), routed on M2 and M3, and the gated trees of the merge buffers,
+# which the tree builder does not cluster. The slew there is the wire's, so a
+# faster driver does not help. The pins over the target are grouped by place
+# (within 20 um of a group's centre), and each group away from the leaf
+# driver gets a BUFx12 of its own at its centre, driven from the leaf net.
+# Those registers are then clocked one buffer later; setup and hold are
+# repaired after this. The target at WC is 10 ps under sign-off's limit, for
+# the detailed route. The slices' clock pins are left to their trunk.
+proc clock_pin_slew {pin scenes} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [$vertex slew_scenes_string $rf $scenes max 0 3]
+      if {![string is double -strict $slew]} {
+        utl::error FLW 989 "unparsed slew '$slew' at [get_full_name $pin]"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set slew_target 50.0
+array set slew_keys [list -scenes WC]
+set slew_scenes [sta::parse_scenes_or_all slew_keys]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  # Slews read from the graph are those of its last update: a slack query
+  # updates it.
+  sta::worst_slack_scene [sta::find_scene WC] max
+  set over {}
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set slew [clock_pin_slew $pin $slew_scenes]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $slew_target} {
+      set net [get_nets -of_objects $pin]
+      set ::rae_slew_net([get_full_name $net]) $net
+      dict lappend over [get_full_name $net] $pin
+    }
+  }
+  set count [tcl::mathop::+ 0 {*}[lmap {net pins} $over {llength $pins}]]
+  utl::info FLW 990 [format "clock-pin slew at WC, round %d: worst %.1f ps, %d pins on %d nets over %.0f ps" \
+    $round $worst $count [dict size $over] $slew_target]
+  if {![dict size $over]} {
+    break
+  }
+  global_route -start_incremental
+  set added 0
+  dict for {name pins} $over {
+    set net $::rae_slew_net($name)
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    # Groups of {pins sum_x sum_y}
+    set groups {}
+    foreach pin $pins {
+      lassign [pin_location $pin] x y
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] members sum_x sum_y
+        set n [llength $members]
+        if {abs($sum_x / $n - $x) + abs($sum_y / $n - $y) <= 20.0} {
+          lset groups $i [list [concat $members [list $pin]] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $pin] $x $y]
+      }
+    }
+    foreach group $groups {
+      lassign $group members sum_x sum_y
+      set n [llength $members]
+      set x [expr {$sum_x / $n}]
+      set y [expr {$sum_y / $n}]
+      if {abs($x - $driver_x) + abs($y - $driver_y) < 10.0} {
+        continue
+      }
+      insert_buffer -net $net -load_pins $members -buffer_cell BUFx12_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name clk_slew -net_name clk_slew
+      incr added
+    }
+  }
+  utl::info FLW 991 "clock-pin slew, round $round: $added leaf buffers added"
+  if {!$added} {
+    global_route -end_incremental {*}$res_aware
+    break
+  }
+  detailed_placement
+  global_route -end_incremental {*}$res_aware
+}
+
 # SETUP
-# Hold is left to the tree step's repair and read at sign-off on extracted
-# parasitics. On global-route parasitics it crawled at about 20 endpoints a
-# minute (run top-6).
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 
