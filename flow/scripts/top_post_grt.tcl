@@ -191,8 +191,18 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # SETUP
+# Repaired to a margin of 40 ps. On top-9, with none, setup fell from -0.9 ps
+# at global routing to -58.2 ps at WC once routed and extracted: -40.5 ps on
+# the APB request into the u_regs response (a max_delay of one core period,
+# whose long wires gained about 40 ps), and the merge's select registers,
+# clocked late by a 140 um leaf net (the clock-pin slew split above). The
+# hold repair below keeps the flow's margin of 0 for setup, so that it is
+# not stopped by this one.
 estimate_parasitics -global_routing
+set flow_setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set ::env(SETUP_SLACK_MARGIN) 40
 repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) $flow_setup_margin
 
 global_route -start_incremental
 detailed_placement
