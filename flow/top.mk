@@ -68,9 +68,13 @@ top-clean-route:
 
 # FINISHING
 # The slice's GDS is merged into the top's.
+# The final stage mends hold by threshold swaps, some to RVT, so it and every
+# later session on the top's database read RVT too, and the typical corner,
+# as the slice's final stage does.
+TOP_FINAL_ARGS = $(SLICE_VT) 'CORNERS=WC TC BC'
 top-final: top-route
-	$(call top_restart,6_1_fill.odb,$(addprefix $(TOP_SCRIPTS)/,unique_names.tcl top_final.tcl top_final_report.tcl))
-	$(TOP_ORFS) finish 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)'
+	$(call top_restart,6_1_fill.odb,$(addprefix $(TOP_SCRIPTS)/,unique_names.tcl top_final.tcl slice_hold_vt.tcl top_final_report.tcl))
+	$(TOP_ORFS) finish 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS)
 
 top-gds: top-final
 

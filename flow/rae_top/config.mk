@@ -119,6 +119,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(RAE_SCRIPTS)/top_post_grt.tcl
 
 # FINISHING
+# Hold on the routed top is mended by threshold swaps before the final
+# database is written, as on the slice (slice_hold_vt.tcl), with the flow's
+# hold margin; the final stage reads RVT and the typical corner as well
+# (TOP_FINAL_ARGS in the flow's make file). On top-9's routed database, hold
+# missed by up to 25.7 ps at BC on 346 endpoints, most of them scan paths
+# between the merge buffers' registers.
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAE_RAM_LIBS) $(RAE_SLICE_VIEWS)/rae_slice_TC.lib
+export RAE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export PRE_FINAL_REPORT_TCL = $(RAE_SCRIPTS)/top_final.tcl
 export POST_FINAL_REPORT_TCL = $(RAE_SCRIPTS)/top_final_report.tcl
 export PWR_NETS_VOLTAGES = VDD 0.63
