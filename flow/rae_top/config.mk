@@ -88,6 +88,12 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAE_RAM_LIBS) $(RAE_SLICE_VIEWS)/ra
 # buffer or two at BC, so the margin is kept small (10 ps failed 11,283
 # endpoints).
 export HOLD_SLACK_MARGIN = 5
+# Slew repair keeps 20% under the SDC's 320 ps: sign-off of the routed top-9,
+# repaired without a margin, found 485 pins over 320 ps at SS (worst 435.5 ps
+# at u_steer/east_data[290]), on nets that global-route parasitics had judged
+# fine. The slice keeps 10%; the top's nets are longer. Not yet through a
+# whole run.
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # Port budgets follow the tree, so timing is repaired in the hook, after the
