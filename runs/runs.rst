@@ -184,6 +184,16 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      -
      -
      - drop at the sequence table RAM 11.8 -> 5.1 mV on VDD (variant A, taken into the grid)
+   * - top-9
+     - ``rae_top``
+     - fef5b02 (flow), RTL f5fc465; slice-8's views
+     - routed, GDS, whole sign-off (SIGNOFF FAIL: slack, clocks, electrical, ir open)
+     - -58.2 sign-off, SS (-0.9 at global routing)
+     - -759 (flow, WC)
+     - -25.7 at FF, sign-off (344 endpoints)
+     - none (20.5%)
+     - 0 judged (sign-off, 430 windows)
+     - 154,534 routed, 73% of the core
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``
@@ -191,4 +201,5 @@ Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 tree) and ``top_route.png`` (top-7 routed, the flow's own routing image).
 Records: ``slice-2.rst``, ``slice-6.rst``, ``slice-7.rst``, ``top-4.rst``,
 ``top-5.rst``, ``top-6.rst``, ``top-7.rst``, ``slice-8.rst``, ``top-8.rst``,
-and ``top-ir-1.rst`` (grid variants over the table RAMs, on a placed top).
+``top-ir-1.rst`` (grid variants over the table RAMs, on a placed top) and
+``top-9.rst`` (with the trials made on its databases).

@@ -62,7 +62,44 @@ Sign-off
 
 ``signoff run signoff/rae_top.toml -j 8 --record`` on the final database:
 
-SIGNOFF_RESULT
+**SIGNOFF FAIL**: 23 items passed; DRC, LVS, routing, equivalence, bench,
+coverage, mutants, gatesim, crossings, corners, constraints and power among
+them; ``levels`` (the slice signed off as slice-8), ``drc`` (0 judged
+markers; 228,890 markers in 18 rules that stock blocks break too, on 430 of
+2,150 windows) and ``record`` passed for the first time, which left their
+pending rows stale (the run's only failures). Open: ``slack``, ``clocks``,
+``electrical`` and ``ir``. The run took 65 minutes on eight jobs, DRC 45 of
+them. Its figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, func, SS
+     - -58.2 ps (42 endpoints), ``u_merge/select[8]`` into
+       ``u_merge/lw_data[96]``
+   * - setup, shift, SS
+     - -40.5 ps (16 endpoints), APB request address into
+       ``u_regs/response_rdata[10]``
+   * - hold, func
+     - -22.0 ps at SS (5 endpoints), -14.1 ps at TT (17), -25.7 ps at FF
+       (344; slice outputs into ``u_merge`` and scan paths between the
+       merge buffers' registers); output hold -0.01 ps at FF on
+       ``lw_data[45]``
+   * - port skew
+     - 65.3 ps at SS against 55.6 ps, 80 of 1,705 port registers over
+   * - clock-pin slew at TT
+     - 242.2 ps against 60 ps, 399 of 13,452 pins over
+   * - data slew
+     - 485 pins over 320 ps at SS (worst 435.5 ps), 166 at TT, 176 at FF
+   * - static drop
+     - VDD 3.10%, VSS 3.25% against 2.5%
+   * - power
+     - 217.1 mW (each slice at its own run's 44.12 mW)
+
+``make ir-split`` on this run's report: FAIL, slice and top together 3.48%
+on VDD and 3.60% on VSS against 3.0%.
 
 Causes read from the reports
 ----------------------------
@@ -89,8 +126,9 @@ Causes read from the reports
   counts 44.12 mW from its own run; at sign-off's 0.4 ohm a square, a 1.6 um
   strap of M8 or M9 has 0.25 ohm/um, with one strap of each layer per rail
   every 21.6 um. top-7 read 2.72% against slice-6's lower power.
-- Hold met at sign-off in both modes (+18.3 ps at SS, +3.0 ps at FF), while
-  the flow's final report read -25.7 ps at BC.
+- Hold: sign-off's figures equal the flow's final report at WC and BC
+  (-22.0 and -25.7 ps); the tree step and global routing had repaired hold
+  on estimated parasitics only.
 
 Trials on top-9's databases
 ---------------------------
