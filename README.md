@@ -2,9 +2,9 @@
 
 Saltpond-RAE is the deterministic remote-accumulate engine of the NIC, in ASAP7 at 900 MHz. It takes 512-bit accumulate fragments from the fabric port, checks each origin's sequence, parks fragments in four hardened slices until their origin is next in canonical order for their line, adds them in binary32 with round to nearest even, and writes each completed 64-byte line to the host interface. Every line is summed in ascending origin order, so results are bitwise identical for any arrival order.
 
-![Top routed](runs/top_route.png)
+![Top routed](runs/top9_route.png)
 
-The top routed (run top-7), in the flow's own routing image: four slices on the south edge, the band with the spine over them, the centre gap with its RAMs, ingress, check, merge and APB logic, the line-write pins south of the gap.
+The top routed (run top-9), in the flow's own routing image: four slices on the south edge, the band with the spine over them, the centre gap with its RAMs, ingress, check, merge and APB logic, the line-write pins south of the gap.
 
 ![Slice routed](runs/slice8_route.png)
 
@@ -16,13 +16,13 @@ The design is **not signed off**: the slice is, the top is not.
 
 The slice (run slice-8, flow of commit d27f809) has passed its whole sign-off run: **SIGNOFF PASS** on `signoff/rae_slice.toml`, with setup +11.7 ps at SS, hold +1.7 ps at FF, clock-pin slew 54.3 ps at TT against 60, port registers within 24.4 ps of the mean, 0.38% static drop, DRC 0 and LVS, equivalence, RTL comparison, gatesim, bench, coverage and mutants passing; its figures stand in `runs/signoff.csv`. What closed it after slice-6 and slice-7: a gap in the RAM stacks (routing), setup and slew margins and the array suffix in synthesis (slack, electrical, RTL comparison), a clock buffer of its own for each RAM and a faster threshold for clock drivers over 55 ps (clock-pin slew), and, in the final stage, a hold mend by threshold swaps on the routed and extracted slice, run in a session of its own so that the routed wires stay as they are (hold).
 
-The top is not signed off. Its last routed run (top-7, built against slice-6) reads -110.9 ps of setup and -152.2 ps of hold at sign-off, port registers up to 138.1 ps from the mean, clock-pin slew up to 258 ps, 496 pins over the slew limit and 2.72% of static drop against 2.5%, and its DRC was stopped unfinished. The next run, top-8 against slice-8, reached global routing without overflow and with its port registers within 39 ps of the mean at WC, but still reads -102.6 ps of hold at BC on 1,906 endpoints: an upper clock net of the register tree spans 110 um to the leaves at the head of the centre gap, the incremental reroutes after the global-routing repairs moved it from M4 to M7 down to M2 to M4, and those registers are clocked up to 171 ps after their launching registers. It was stopped before detailed routing. A grid change for the drop at the table RAMs (M6 and M7 straps over them, run top-ir-1) is committed and went into top-8. Flat timing of the whole block (`make flat-timing`) runs and reads the top's own misses. The scan chains of the final netlists flush: the slice's four chains of slice-8 (`make scan-flush-slice`) and the top's chains of top-7 (`make scan-flush`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
+The top is not signed off. Its last whole run, top-9 (flow of commit fef5b02, against slice-8's views), routed clean and passed 23 sign-off items, DRC, LVS, routing, equivalence, crossings, levels and the bench's checks among them, and failed on four: setup -58.2 ps at SS (a merge register launched through a 140 um leaf net) and -40.5 ps in shift (the APB request into the register file's response), hold -25.7 ps at FF on 344 endpoints, port registers up to 65.3 ps from the mean against 55.6 ps, clock-pin slew up to 242 ps against 60 ps on 399 pins, data slew over 320 ps on 485 pins, and 3.10% (VDD) and 3.25% (VSS) of static drop at the slices against the top's 2.5%. What top-9 changed against top-8: smaller leaf clusters, the tree's cells held in place through the repairs after global routing (top-8 had lost an upper clock net to the thin layers there), and hold repaired on global-route parasitics. A fix for each open class has since been committed. Three were tried on top-9's own databases and helped there (record `runs/top-9.rst`): a clock-pin slew split after global routing (764 pins over 50 ps to 169), a threshold hold mend in the final stage (hold at BC -25.7 to -13.1 ps), and a second pair of M8 and M9 straps (`signoff --only ir`: 2.03% and 2.30%). Setup repaired to a 40 ps margin at global routing goes into top-10 with them; the 20% slew margin came after top-10's global routing and has not run. Flat timing of the whole block (`make flat-timing`) runs and reads the top's own misses. The scan chains of the final netlists flush: the slice's four chains of slice-8 (`make scan-flush-slice`) and the top's chains of top-7 (`make scan-flush`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
 | core clock at SS with 5% OCV and uncertainty, slice | WNS 0 at sign-off | +11.7 ps in func, +8.90 ns in shift | run slice-8, sign-off (SIGNOFF PASS) |
 | hold at SS and FF, slice | WNS 0 at sign-off | +4.1 ps at SS, +7.7 ps at TT, +1.7 ps at FF | run slice-8, sign-off |
-| core clock at SS with 5% OCV and uncertainty, top | WNS 0 at sign-off | -110.9 ps setup (83 endpoints) and -130.9 ps hold at SS, -152.2 ps hold at FF (3,379 endpoints), routed | run top-7, sign-off |
+| core clock at SS with 5% OCV and uncertainty, top | WNS 0 at sign-off | -58.2 ps setup in func (42 endpoints), -40.5 ps in shift; hold -22.0 ps at SS, -25.7 ps at FF (344 endpoints), routed | run top-9, sign-off |
 | throughput at 4 lanes | 1,000 fragments per kcycle | 1,000 | sign-off bench of slice-8 |
 | RTL line and branch coverage | 90% | slice 100% lines and branches, top 100% lines and 99.7% branches | signoff coverage on both levels, bench of commit 1d02dc1 |
 | mutants caught, top draw | 85% of 30, 70% of 20 in control | 97%, 95% | signoff mutants on rae_top, bench of commit 1d02dc1 |
@@ -32,7 +32,7 @@ The top is not signed off. Its last routed run (top-7, built against slice-6) re
 | SLVT share | at most 28% of cells | slice 1.41%, top 0.96%, block 1.35%, on the final databases of slice-6 and top-7 (`make slvt-share`) | runs slice-6, top-7 |
 | slice starting utilization | 46% | 46.3%: 16,162 um2 of cells and RAMs after synthesis over a 187.92 x 187.65 um core (46.5% in slice-6, before the array suffix); 56.2% routed | runs slice-6, slice-7, slice-8 |
 | top channels | at most 12 um | 10.4 um (flow/rae_top/config.mk) | run top-1 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.38% (2.7 mV); top 2.72% on VDD (19 mV) at the sequence table's RAM in the gap, VSS within its share | runs slice-8, top-7, sign-off |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.38% (2.7 mV); top 3.10% on VDD and 3.25% on VSS at the slices (2.03% and 2.30% with the second M8 and M9 straps, `signoff --only ir` on top-9's database) | runs slice-8, top-9, sign-off |
 | slice power | about 175 mW for the block | 44.1 mW a slice at 900 MHz on the bench's workload, 26.3 mW of it RAM (estimate: RAMs typical-only) | run slice-8, sign-off |
 | slice DRC and LVS | clean beyond a stock block's classes | DRC 0 (30,384 markers in 15 stock-block rules not judged, 76 of 380 windows); LVS pass | run slice-8, sign-off |
 | scan chains flush | every chain | slice's 4 chains on slice-8's final netlist (`make scan-flush-slice`); top's 21 chains on top-7's (`make scan-flush`) | runs slice-8, top-7 |
