@@ -20,8 +20,8 @@ Core size
 
 The slice was sized from its synthesized netlist at 46% starting
 utilization, counted as ``initialize_floorplan -utilization`` counts it:
-cells and RAMs over the core. Run slice-3 gave the figures below, and we kept
-the core square on the site and row grid.
+cells and RAMs over the core. Run slice-3 gave the figures below, and the core is kept
+square on the site and row grid.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,7 @@ Every slice input is launched by a band register of the top and every output
 is captured by one. The farthest pins lie about 290 um from their band
 register (the register over the inner end of ``u_slice1`` feeds the middle of
 ``u_slice0``). With a clock-to-output of about 63 ps and that wire buffered,
-we set 350 ps on each side of the slice boundary. In run top-1 the critical
+350 ps is set on each side of the slice boundary. In run top-1 the critical
 tag bit reached ``u_slice0`` 364 ps after the clock, which confirms the
 figure within 4%. Bits with slack arrive later (``in_data`` up to 561 ps in
 run top-2), because the slice registers them at its pins.
@@ -175,7 +175,7 @@ Band height
 ~~~~~~~~~~~
 
 No signal layer below M7 is free over a slice, so every wire between the gap,
-the slices and the west edge runs in the band. We counted the wires at the
+the slices and the west edge runs in the band. The wires are counted at the
 west edge of the gap, the busier side.
 
 .. list-table::

@@ -1,8 +1,8 @@
 Murphi models
 =============
 
-Ordering and replay are the main job of Saltpond-RAE, so we check them with
-two small Murphi models beside the RTL. ``model/protocol.m`` works at the
+Ordering and replay are the main job of Saltpond-RAE, so they are checked
+with two small Murphi models beside the RTL. ``model/protocol.m`` works at the
 message level: sender, sequence and group checks, one slice, line writes,
 credits, and the APB-to-core handshake under both resets. ``model/pipeline.m``
 follows one slice cycle by cycle from the ingress queue to the drain, with

@@ -107,8 +107,8 @@ Sequence table hazards
 Every fragment that leaves T3 writes its origin's entry through the write
 register, which commits at the next edge. The macro returns the old word when
 a read and a write of one address meet at an edge. A read issued at edge r
-therefore misses the writes that commit at r and later. We keep the last two
-writes in a history and compare the fragment's origin with all three.
+therefore misses the writes that commit at r and later. The last two
+writes are kept in a history and compare the fragment's origin with all three.
 
 .. list-table::
    :header-rows: 1

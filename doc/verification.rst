@@ -360,7 +360,7 @@ starts gave ``apb_pslverr`` and later ones found the read already done. The
 register block has been changed since, and the sweep now passes.
 
 Every run also passed with six further seeds. To check that the bench's
-checks fire, we corrupted the design's outputs at the pins in a scratch copy
+checks fire, the design's outputs were corrupted at the pins in a scratch copy
 (one data bit, one address bit, a lost and an extra credit pulse, a false
 ``apb_pslverr``, ``irq`` held low). The bench caught each one.
 
@@ -376,7 +376,7 @@ Mutants
 -------
 
 The sign-off's mutation check on ``rae_top`` passed its bars but left seven
-mutants alive. We added the stimulus below to the existing runs, each aimed
+mutants alive. The stimulus below was added to the existing runs, each aimed
 at what the mutated logic changes at the pins. The check was then run again
 on the current RTL, which draws a slightly different set. Every survivor of
 the first check is drawn again, and all are caught now except the two
@@ -468,7 +468,7 @@ The slice's own check draws its mutants over the slice's modules and runs
 them in the top bench, where every slice instance carries the mutant. Its
 first draw caught 22 of 30 over all modules and 18 of 20 in control logic.
 Most survivors changed logic that the bench reached only rarely or only
-through random sums, so we aimed new parts of the existing runs at them:
+through random sums, so new parts of the existing runs were aimed at them:
 
 .. list-table::
    :header-rows: 1
@@ -520,12 +520,12 @@ in the draw over all modules and one in control logic:
 - ``slice_pick``, the load enable of slot 39 with ``look_valid`` stuck at 1.
   Slot 39 is then loaded in cycles without a lookup while it is the lowest
   free slot. Its valid bit takes ``admit``, which is 0 without a lookup, and
-  every other field is loaded again when the slot is next admitted, so we
-  read this mutant as equivalent. The sign-off's proof did not finish within
+  every other field is loaded again when the slot is next admitted, so this
+  mutant is read as equivalent. The sign-off's proof did not finish within
   its time.
 - ``slice_credit``, ``used_two[1]`` stuck at 0 (control). None of the four
-  queue patterns changes the credits held with it. We have not found the
-  arrival order in which the lost count is the only one that matters.
+  queue patterns changes the credits held with it, and no arrival order has
+  been found in which the lost count is the only one that matters.
 
 .. list-table:: Slice mutants caught
    :header-rows: 1
@@ -699,7 +699,7 @@ Almost all of the time is the C++ build of the netlist, which is compiled
 without optimization for this reason (with the default optimization the
 slice took 930 s).
 
-To show that the checks fire, we ran the slice with two faults:
+To show that the checks fire, the slice was run with two faults:
 
 - A copy of the netlist in which a script moved ``SI`` of flop 101 of
   chain 2 to the net that drives ``SI`` of flop 100, so the chain skips one

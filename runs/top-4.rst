@@ -42,8 +42,8 @@ WC within 8 ps.
 
 At BC the slices' registers are 36 ps late, because the top's tree with its
 eight root delay buffers scales by 0.60 from WC to BC and the slice's by
-0.63. We balanced at WC, where the slice inputs are tight, and left BC to
-hold repair. In a first trial the tree builder left the clock gates' branch
+0.63. The tree was balanced at WC, where the slice inputs are tight, and BC was
+left to hold repair. In a first trial the tree builder left the clock gates' branch
 145 ps ahead of the free registers (266 ps of skew); a step after the tree
 now delays the early branch, and in top-4 the branches came out within 5 ps.
 
