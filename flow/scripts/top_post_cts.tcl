@@ -60,8 +60,23 @@ foreach inst [$block getInsts] {
     if {$best eq ""} {
       utl::error FLW 951 "no clock leaf found for [$inst getName]/$name"
     }
-    $iterm connect $best
-    utl::info FLW 952 [format "%s/%s on leaf net %s, %.1f um away" [$inst getName] $name [$best getName] $best_distance]
+    # The RAM's clock pin (about 25 fF) gets a BUFx12 of its own beside it,
+    # driven from the net that drives the leaf's buffer, so that it is
+    # clocked with the leaf's registers. Hung on the leaf nets themselves,
+    # the table RAMs' pins and their registers read 98 to 106 ps of slew at
+    # WC on top-10's global route, where sign-off allows 60 ps at TT.
+    set leaf_driver [$best getFirstOutput]
+    set parent [[[$leaf_driver getInst] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::rae_trunk_cell] "clkbuf_ram_[incr ::rae_ram_buffers]"]
+    set ram_net [odb::dbNet_create $block "clknet_ram_$::rae_ram_buffers"]
+    $ram_net setSigType CLOCK
+    $buffer setLocation [expr {round(($pin_x - 1.0) * $dbu)}] [expr {round($pin_y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $ram_net
+    $iterm connect $ram_net
+    utl::info FLW 952 [format "%s/%s on a buffer of its own from the parent of leaf net %s, %.1f um away" \
+      [$inst getName] $name [$best getName] $best_distance]
   }
 }
 if {[llength $slice_pins] != 4} {
