@@ -257,7 +257,8 @@ Power grid
        M6 pins
    * - M8, M9
      - not used
-     - 1.6 um straps, 21.6 um pitch, the block's supply pins on M9
+     - 1.6 um straps, 21.6 um pitch, the block's supply pins on M9; a second
+       pair of straps 10.8 um from the first, added in the final stage
 
 The RAMs' M4 supply bars are joined to the M5 straps by macro grids at both
 levels. At the top, the macro grid of the two table RAMs adds its own M5
@@ -266,6 +267,16 @@ straps at a 1.08 um pitch, joined to M6. The sequence table's RAM is only
 top-6 read 3.45% of drop at its pins against about 2% for the cells around it. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9
 vias 0.114 um, because the default arrays break the deck's via spacing.
 Slices route M1 to M6 (``MAX_ROUTING_LAYER`` M6) and the top M1 to M7.
+
+At sign-off's 0.4 ohm a square, a 1.6 um strap of M8 or M9 has 0.25 ohm/um.
+With one strap of each layer a rail every 21.6 um, sign-off of run top-9
+read 3.10% (VDD) and 3.25% (VSS) of drop at the middle of the slices, each
+slice drawing the 44.12 mW of its own run, against the top's 2.5%. A second
+pair of M8 and M9 straps between the first (offset 14.8 um) halves the
+straps' resistance; on top-9's final database sign-off's IR check then read
+2.03% and 2.30%. No signal is routed above M7, so ``top_final.tcl`` adds
+these straps to the routed top in the final stage, where they move no wire.
+The bumps (``power.sources``) stay on the first straps.
 
 Scan
 ----
