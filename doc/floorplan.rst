@@ -344,6 +344,22 @@ insertion measured at each corner (``make top-slice-latency``). In top-4,
 built against the slice after its tree, the top's registers and the slices'
 agreed within 1.7 ps at WC, and the slices' were 36 ps late at BC.
 
+The top's register trees use leaf clusters of at most 20 sinks and 25 um
+(the tree builder's own choice was 50 um). Each table RAM's clock pin gets a
+``BUFx12`` of its own beside it, driven from the net above the nearest
+ungated leaf buffer of its wrapper, so that it is clocked with its
+registers without loading their leaf net (``top_post_cts.tcl``; hung on the
+leaf nets themselves, the RAM pins and their registers read 98 to 106 ps of
+slew at WC on top-10's global route). After global routing
+(``top_post_grt.tcl``) the cells that drive clock nets are held in place
+through the repairs, so that the incremental reroutes leave the upper nets
+on M6 and M7, and clock pins over 50 ps of slew at WC are split off by place
+onto leaf buffers of their own (top-9's route had leaf nets of up to 140 um
+on M2 and M3 in the band's narrow strip of registers, and the merge buffers'
+gated trees are not clustered by the tree builder). The port registers are
+then held within 40 ps of the mean, and hold is repaired on global-route
+parasitics.
+
 Checks
 ------
 
