@@ -37,7 +37,8 @@ since top-8:
      - before its repair: 172 endpoints under 0 ps at WC (worst -80.9) and
        2,004 at BC (worst -82.8); after it (909 delay cells in 29 min): none
        at WC, 4 at BC (worst -13.5, scan paths between the merge buffers)
-     - 154,181 (73%)
+     - 154,181 (73%) before the repairs (the flow reports the area before
+       its hook)
      - 43 min
    * - detailed route
      -
