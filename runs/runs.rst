@@ -194,12 +194,33 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      - none (20.5%)
      - 0 judged (sign-off, 430 windows)
      - 154,534 routed, 73% of the core
+   * - top-10
+     - ``rae_top``
+     - cf9f69c (flow, from global routing on top-9's tree), RTL f5fc465; slice-8's views
+     - routed, GDS, whole sign-off (SIGNOFF FAIL: slack, clocks, electrical open)
+     - -45.5 sign-off, SS (+40.1 at global routing)
+     - -134 (flow, WC)
+     - -28.6 at FF, sign-off (28 endpoints)
+     - none (20.5%)
+     - 0 judged (sign-off, 430 windows)
+     - 154,580 routed, 73% of the core
+   * - top-11
+     - ``rae_top``
+     - 8c7dfb2 (flow, from top-9's placement), RTL f5fc465; slice-8's views
+     - global routing, stopped in its hold repair (a trial)
+     - -57.8 after the setup repair at global routing
+     -
+     - -135.9 at BC before the hold repair (2,277 endpoints)
+     - none
+     - not routed
+     - 1,383 slew buffers at global routing
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``
 (slice-6, slice-7 and slice-8 routed, the flow's own routing images), ``top_cts.png`` (top-4 after its
-tree) and ``top_route.png`` (top-7 routed, the flow's own routing image).
+tree), ``top_route.png``, ``top9_route.png`` and ``top10_route.png`` (top-7, top-9 and top-10 routed, the flow's own routing images).
 Records: ``slice-2.rst``, ``slice-6.rst``, ``slice-7.rst``, ``top-4.rst``,
 ``top-5.rst``, ``top-6.rst``, ``top-7.rst``, ``slice-8.rst``, ``top-8.rst``,
-``top-ir-1.rst`` (grid variants over the table RAMs, on a placed top) and
-``top-9.rst`` (with the trials made on its databases).
+``top-ir-1.rst`` (grid variants over the table RAMs, on a placed top),
+``top-9.rst`` (with the trials made on its databases) and ``top-10.rst``
+(with the trial top-11).

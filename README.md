@@ -2,9 +2,9 @@
 
 Saltpond-RAE is the deterministic remote-accumulate engine of the NIC, in ASAP7 at 900 MHz. It takes 512-bit accumulate fragments from the fabric port, checks each origin's sequence, parks fragments in four hardened slices until their origin is next in canonical order for their line, adds them in binary32 with round to nearest even, and writes each completed 64-byte line to the host interface. Every line is summed in ascending origin order, so results are bitwise identical for any arrival order.
 
-![Top routed](runs/top9_route.png)
+![Top routed](runs/top10_route.png)
 
-The top routed (run top-9), in the flow's own routing image: four slices on the south edge, the band with the spine over them, the centre gap with its RAMs, ingress, check, merge and APB logic, the line-write pins south of the gap.
+The top routed (run top-10), in the flow's own routing image: four slices on the south edge, the band with the spine over them, the centre gap with its RAMs, ingress, check, merge and APB logic, the line-write pins south of the gap.
 
 ![Slice routed](runs/slice8_route.png)
 
@@ -16,29 +16,29 @@ The design is **not signed off**: the slice is, the top is not.
 
 The slice (run slice-8, flow of commit d27f809) has passed its whole sign-off run: **SIGNOFF PASS** on `signoff/rae_slice.toml`, with setup +11.7 ps at SS, hold +1.7 ps at FF, clock-pin slew 54.3 ps at TT against 60, port registers within 24.4 ps of the mean, 0.38% static drop, DRC 0 and LVS, equivalence, RTL comparison, gatesim, bench, coverage and mutants passing; its figures stand in `runs/signoff.csv`. What closed it after slice-6 and slice-7: a gap in the RAM stacks (routing), setup and slew margins and the array suffix in synthesis (slack, electrical, RTL comparison), a clock buffer of its own for each RAM and a faster threshold for clock drivers over 55 ps (clock-pin slew), and, in the final stage, a hold mend by threshold swaps on the routed and extracted slice, run in a session of its own so that the routed wires stay as they are (hold).
 
-The top is not signed off. Its last whole run, top-9 (flow of commit fef5b02, against slice-8's views), routed clean and passed 23 sign-off items, DRC, LVS, routing, equivalence, crossings, levels and the bench's checks among them, and failed on four: setup -58.2 ps at SS (a merge register launched through a 140 um leaf net) and -40.5 ps in shift (the APB request into the register file's response), hold -25.7 ps at FF on 344 endpoints, port registers up to 65.3 ps from the mean against 55.6 ps, clock-pin slew up to 242 ps against 60 ps on 399 pins, data slew over 320 ps on 485 pins, and 3.10% (VDD) and 3.25% (VSS) of static drop at the slices against the top's 2.5%. What top-9 changed against top-8: smaller leaf clusters, the tree's cells held in place through the repairs after global routing (top-8 had lost an upper clock net to the thin layers there), and hold repaired on global-route parasitics. A fix for each open class has since been committed. Three were tried on top-9's own databases and helped there (record `runs/top-9.rst`): a clock-pin slew split after global routing (764 pins over 50 ps to 169), a threshold hold mend in the final stage (hold at BC -25.7 to -13.1 ps), and a second pair of M8 and M9 straps (`signoff --only ir`: 2.03% and 2.30%). Setup repaired to a 40 ps margin at global routing goes into top-10 with them; the 20% slew margin came after top-10's global routing and has not run. Flat timing of the whole block (`make flat-timing`) runs and reads the top's own misses. The scan chains of the final netlists flush: the slice's four chains of slice-8 (`make scan-flush-slice`) and the top's chains of top-7 (`make scan-flush`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
+The top is not signed off. Its last whole run, top-10 (top-9's tree carried on with the flow of commit cf9f69c, against slice-8's views), routed clean and passed 25 sign-off items, among them DRC (0 judged markers on 430 windows), LVS, routing, equivalence, crossings, levels and the bench's checks; both static-drop items passed too (2.03% on VDD and 2.30% on VSS against 2.5%, with a second pair of M8 and M9 straps), and the `ir` item failed only on its pending row, which that run made stale and which has been removed since. It stays open on three: `slack` (setup -45.5 ps at SS in func on 7 endpoints, a merge select register clocked 160 ps late into the line-write port registers; hold -11.5 ps at SS and -28.6 ps at FF on 28 endpoints after the final stage's threshold mend), `clocks` (port registers up to 63.1 ps from the mean against 55.6 ps; clock-pin slew 85.7 ps against 60 ps on 20 pins of the group table RAM's leaf net) and `electrical` (456 data pins over 320 ps of slew at SS). Against top-9 it cleared the static drop, the shift-mode setup miss (the APB request path, with setup repaired to a 40 ps margin at global routing) and most clock-pin slew misses (399 pins to 20, with a slew split of the leaf nets after global routing). Committed since, and tried only to global routing (run top-11): each table RAM's clock pin on its own buffer (the 20 pins) and a 20% slew margin (which cost setup there). Records: `runs/top-9.rst`, `runs/top-10.rst`. Flat timing of the whole block (`make flat-timing`, slice-8 and top-10) reads setup -102.3 ps on the core reset into the slices and hold -28.6 ps. The scan chains of the final netlists flush: the slice's four chains of slice-8 (`make scan-flush-slice`) and the top's 21 chains of top-10 (`make scan-flush-top`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
 | core clock at SS with 5% OCV and uncertainty, slice | WNS 0 at sign-off | +11.7 ps in func, +8.90 ns in shift | run slice-8, sign-off (SIGNOFF PASS) |
 | hold at SS and FF, slice | WNS 0 at sign-off | +4.1 ps at SS, +7.7 ps at TT, +1.7 ps at FF | run slice-8, sign-off |
-| core clock at SS with 5% OCV and uncertainty, top | WNS 0 at sign-off | -58.2 ps setup in func (42 endpoints), -40.5 ps in shift; hold -22.0 ps at SS, -25.7 ps at FF (344 endpoints), routed | run top-9, sign-off |
+| core clock at SS with 5% OCV and uncertainty, top | WNS 0 at sign-off | -45.5 ps setup in func (7 endpoints), shift met; hold -11.5 ps at SS, -28.6 ps at FF (28 endpoints), routed | run top-10, sign-off |
 | throughput at 4 lanes | 1,000 fragments per kcycle | 1,000 | sign-off bench of slice-8 |
 | RTL line and branch coverage | 90% | slice 100% lines and branches, top 100% lines and 99.7% branches | signoff coverage on both levels, bench of commit 1d02dc1 |
 | mutants caught, top draw | 85% of 30, 70% of 20 in control | 97%, 95% | signoff mutants on rae_top, bench of commit 1d02dc1 |
 | mutants caught, slice draw | 85% of 30, 70% of 20 in control | 93%, 95% | signoff mutants on rae_slice, bench of commit 1d02dc1 |
 | slice cells | 28,000 (estimate) | 65,610 after synthesis at 4 lanes; 82,653 placed with the tree and hold cells | run slice-8, sign-off |
 | in-order latency | 18 cycles | 18 (first sum at edge 14, last at 17) | doc/slice.rst, bench `pipeline` |
-| SLVT share | at most 28% of cells | slice 1.41%, top 0.96%, block 1.35%, on the final databases of slice-6 and top-7 (`make slvt-share`) | runs slice-6, top-7 |
+| SLVT share | at most 28% of cells | slice 1.85%, top 0.51%, block 1.66%, on the final databases of slice-8 and top-10 (`make slvt-share`) | runs slice-8, top-10 |
 | slice starting utilization | 46% | 46.3%: 16,162 um2 of cells and RAMs after synthesis over a 187.92 x 187.65 um core (46.5% in slice-6, before the array suffix); 56.2% routed | runs slice-6, slice-7, slice-8 |
 | top channels | at most 12 um | 10.4 um (flow/rae_top/config.mk) | run top-1 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.38% (2.7 mV); top 3.10% on VDD and 3.25% on VSS at the slices (2.03% and 2.30% with the second M8 and M9 straps, `signoff --only ir` on top-9's database) | runs slice-8, top-9, sign-off |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.38% (2.7 mV); top 2.03% on VDD and 2.30% on VSS; together 2.41% and 2.65% against 3% (`make ir-split`, PASS) | runs slice-8, top-10, sign-off |
 | slice power | about 175 mW for the block | 44.1 mW a slice at 900 MHz on the bench's workload, 26.3 mW of it RAM (estimate: RAMs typical-only) | run slice-8, sign-off |
 | slice DRC and LVS | clean beyond a stock block's classes | DRC 0 (30,384 markers in 15 stock-block rules not judged, 76 of 380 windows); LVS pass | run slice-8, sign-off |
-| scan chains flush | every chain | slice's 4 chains on slice-8's final netlist (`make scan-flush-slice`); top's 21 chains on top-7's (`make scan-flush`) | runs slice-8, top-7 |
+| scan chains flush | every chain | slice's 4 chains on slice-8's final netlist (`make scan-flush-slice`); top's 21 chains on top-10's (`make scan-flush-top`) | runs slice-8, top-10 |
 | no control output unknown after reset | none | none, both levels (`make reset-four-state`, Icarus) | commit 1d02dc1 |
 
-RTL freeze: declared at commit f5fc465, the last that changed `rtl/`. The runs called for no RTL change that the flow could not make: the worst setup path, the in_tag line lookup (-34.4 ps), was repaired on the routed slice by the ECO stage's resizing and cloning (+0.5 ps on extracted parasitics before its reroute); moving the lookup a cycle later stays the fallback if the rerouted slice misses. The RTL comparison's 1,638 registers of slice-6 came from synthesis naming the flip-flops of joined array words after the words; synthesis now renames every array first (commit 8da9954), and the check passes on a slice synthesized so. Slice outline at 46% starting utilization from that netlist: die 190.08 x 189.81 um (36,079 um2), core 187.92 x 187.65 um (35,263 um2). Top outline from it (3.5:1): die 859.248 x 248.67 um (213,670 um2), with four slices, two 10.4 um channels, a 75.6 um centre gap and a 56.7 um band (doc/floorplan.rst).
+RTL freeze: declared at commit f5fc465, the last that changed `rtl/`. The runs called for no RTL change that the flow could not make: slice-8 closed with flow changes alone, including the in_tag line lookup that had missed by 34.4 ps in slice-6. The top's open items of top-10 are in its clock tree, slews and hold; the one that an RTL change might serve, the core reset's flat path into the slices (-102.3 ps), has not yet been worked at the flow's level. The RTL comparison's 1,638 registers of slice-6 came from synthesis naming the flip-flops of joined array words after the words; synthesis now renames every array first (commit 8da9954), and the check passes on a slice synthesized so. Slice outline at 46% starting utilization from that netlist: die 190.08 x 189.81 um (36,079 um2), core 187.92 x 187.65 um (35,263 um2). Top outline from it (3.5:1): die 859.248 x 248.67 um (213,670 um2), with four slices, two 10.4 um channels, a 75.6 um centre gap and a 56.7 um band (doc/floorplan.rst).
 
 `LANES` stays at 4, the least that the specification accepts: the slice synthesizes to 65,779 cells there, well above the 28,000 estimate, because its ingress queue and line table hold about 10,600 of its 17,700 flops.
 
@@ -63,6 +63,6 @@ Required, all installed on the build machine: `signoff` (the project's sign-off;
 bash .ci/run
 ```
 
-CI runs, in parallel: the binary32 adder unit test; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the slice flow through global placement with its placement, constraint and floorplan checks (`make ci-slice-place`); and `signoff run --early` on the slice's placement and the top's synthesized netlist. On a clean clone of commit 6a85439 it gave 3 passed, 0 failed in 70 minutes while a fourteen-thread detailed route held the machine, and 27 minutes for commit 8da9954 with a lighter load; on the new build machine, a clean clone of commit 184a084 gave 3 passed, 0 failed in 15 minutes with only a short two-thread query beside it, the top's coverage and mutants being the longest step.
+CI runs, in parallel: the binary32 adder unit test; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the slice flow through global placement with its placement, constraint and floorplan checks (`make ci-slice-place`); and `signoff run --early` on the slice's placement and the top's synthesized netlist. On a clean clone of commit 6a85439 it gave 3 passed, 0 failed in 70 minutes while a fourteen-thread detailed route held the machine, and 27 minutes for commit 8da9954 with a lighter load; on the new build machine, a clean clone of commit 184a084 gave 3 passed, 0 failed in 15 minutes with only a short two-thread query beside it, the top's coverage and mutants being the longest step, and clean clones of commits cf9f69c and 2775976 gave 3 passed, 0 failed in 18 minutes each, at low priority beside the top's sign-off and a detailed route.
 
 Outside CI: `make bench` (the bench alone), `make model` (the Murphi models, about 8 minutes), the flow targets in `flow/slice.mk` and `flow/top.mk` (`slice-place`, `slice-gds`, `slice-views`, `slice-eco`, `top-place`, `top-gds` and the stages between), the project's own checks (`make scan-flush`, `make reset-four-state`, `make slvt-share`, `make ir-split`, `make flat-timing`), and `make signoff`, which rebuilds both levels to GDS and runs the whole sign-off and the own checks (hours). `make signoff` has not yet run to its end.
