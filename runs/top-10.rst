@@ -181,3 +181,23 @@ during the hold repair after global routing:
 
 So the 20% slew margin buys its slews with setup and hold that the later
 steps then have to win back; it has not been taken through a whole run.
+
+What the figures point to next
+------------------------------
+
+- The select registers' late clock: a split buffer beside the far group
+  that is driven from the net above the leaf (as the RAMs' buffers now are)
+  would take out the cascade stage, but it adds a pin to an upper net, whose
+  incremental reroute left the upper layers in top-8; that reroute has to
+  be kept on M6 and M7 first.
+- Port skew: the port registers moved from within 39.9 to 41.5 ps of the
+  mean at global routing (WC) to 63.1 to 65.3 ps at sign-off (SS) in both
+  runs, about 23 ps of drift against the 40 ps window used at global
+  routing.
+- Hold at FF: the final report reads 12 to 13 ps more hold miss at BC than
+  the mend's own session; until that is understood, the mend needs that
+  much more margin, or the hold repair at global routing a larger one.
+- Data slew: the 20% margin of top-11 cost setup and hold at global
+  routing; a margin between the slice's 10% and that is untried.
+- The core reset into the slices (flat timing, -102.3 ps): the slices' views
+  understate it, so the top's own repair does not see it.
