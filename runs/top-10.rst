@@ -79,8 +79,18 @@ The final report (``6_corners.rpt``, the SPEF read for each corner):
      - -28.6 (TNS -179.9)
 
 The final report reads hold 12 to 13 ps worse at BC than the mend's own
-session did, here and on top-9's copy; both extract the same routed
-database, and the cause has not been found. The final stage took 13.6
+session did, here and on top-9's copy. The cause, found afterwards: the
+final stage renames the nets that share an instance's name (204 here) before
+it extracts, and the mend's session did not. On top-10's fill database the
+extraction read hold at BC -38.6 ps without the renaming and -42.0 ps with
+it, at another endpoint (the one that sign-off reports), and reading the
+mend's SPEF on the final database gave -15.8 ps at BC where the final SPEF
+gave -28.6 ps. With the mend's session renaming first (commit after
+top-10), the final stage run again on a copy of top-10's fill database
+(``t10m``, not signed off) read in the mend's session -10.3 ps at WC and
+-28.9 ps at BC after 1,134 swaps, and in the final report -10.6 ps (TNS
+-10.6) at WC and -28.5 ps (TNS -75.6) at BC: the two now agree, and the
+worst endpoints are ones where no cell on the path can be slowed further. The final stage took 13.6
 minutes and the GDS merge half a minute; the design area is 154,580 um2
 (73%).
 
@@ -194,9 +204,10 @@ What the figures point to next
   mean at global routing (WC) to 63.1 to 65.3 ps at sign-off (SS) in both
   runs, about 23 ps of drift against the 40 ps window used at global
   routing.
-- Hold at FF: the final report reads 12 to 13 ps more hold miss at BC than
-  the mend's own session; until that is understood, the mend needs that
-  much more margin, or the hold repair at global routing a larger one.
+- Hold at FF: once the mend reads the same parasitics as sign-off, about
+  28 ps remain on paths whose cells are all at their slowest threshold;
+  those need delay cells, at global routing with a larger hold margin or
+  by an ECO on the routed top.
 - Data slew: the 20% margin of top-11 cost setup and hold at global
   routing; a margin between the slice's 10% and that is untried.
 - The core reset into the slices (flat timing, -102.3 ps): the slices' views

@@ -267,9 +267,15 @@ proc rae_masters {} {
 }
 
 if {[info exists ::env(RAE_VT_SWAPS)] && [info exists ::env(RAE_VT_SESSION)]} {
-  # The mend's own session
+  # The mend's own session. Nets are renamed apart from instances first, as
+  # the final stage's session does before its extraction: on top-10's fill
+  # database, 204 nets shared an instance's name, and the extraction read
+  # hold at BC 3.4 ps better without the renaming, at another endpoint, so
+  # the mend had worked on parasitics that sign-off does not see (its own
+  # session read -15.8 ps after the swaps, the final report -28.6 ps).
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design 6_1_fill.odb 6_1_fill.sdc
+  source $::env(RAE_SCRIPTS)/unique_names.tcl
   set before [rae_masters]
   rae_vt_setup
   rae_clock_slew_vt
