@@ -16,7 +16,7 @@ The design is **not signed off**: the slice is, the top is not.
 
 The slice (run slice-8, flow of commit d27f809) has passed its whole sign-off run: **SIGNOFF PASS** on `signoff/rae_slice.toml`, with setup +11.7 ps at SS, hold +1.7 ps at FF, clock-pin slew 54.3 ps at TT against 60, port registers within 24.4 ps of the mean, 0.38% static drop, DRC 0 and LVS, equivalence, RTL comparison, gatesim, bench, coverage and mutants passing; its figures stand in `runs/signoff.csv`. What closed it after slice-6 and slice-7: a gap in the RAM stacks (routing), setup and slew margins and the array suffix in synthesis (slack, electrical, RTL comparison), a clock buffer of its own for each RAM and a faster threshold for clock drivers over 55 ps (clock-pin slew), and, in the final stage, a hold mend by threshold swaps on the routed and extracted slice, run in a session of its own so that the routed wires stay as they are (hold).
 
-The top is not signed off. Its last whole run, top-10 (top-9's tree carried on with the flow of commit cf9f69c, against slice-8's views), routed clean and passed 25 sign-off items, among them DRC (0 judged markers on 430 windows), LVS, routing, equivalence, crossings, levels and the bench's checks; both static-drop items passed too (2.03% on VDD and 2.30% on VSS against 2.5%, with a second pair of M8 and M9 straps), and the `ir` item failed only on its pending row, which that run made stale and which has been removed since. It stays open on three: `slack` (setup -45.5 ps at SS in func on 7 endpoints, a merge select register clocked 160 ps late into the line-write port registers; hold -11.5 ps at SS and -28.6 ps at FF on 28 endpoints after the final stage's threshold mend), `clocks` (port registers up to 63.1 ps from the mean against 55.6 ps; clock-pin slew 85.7 ps against 60 ps on 20 pins of the group table RAM's leaf net) and `electrical` (456 data pins over 320 ps of slew at SS). Against top-9 it cleared the static drop, the shift-mode setup miss (the APB request path, with setup repaired to a 40 ps margin at global routing) and most clock-pin slew misses (399 pins to 20, with a slew split of the leaf nets after global routing). Committed since, and tried only to global routing (run top-11): each table RAM's clock pin on its own buffer (the 20 pins) and a 20% slew margin (which cost setup there). Records: `runs/top-9.rst`, `runs/top-10.rst`. Flat timing of the whole block (`make flat-timing`, slice-8 and top-10) reads setup -102.3 ps on the core reset into the slices and hold -28.6 ps. The scan chains of the final netlists flush: the slice's four chains of slice-8 (`make scan-flush-slice`) and the top's 21 chains of top-10 (`make scan-flush-top`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
+The top is not signed off. Its last whole run, top-10 (top-9's tree carried on with the flow of commit cf9f69c, against slice-8's views), routed clean and passed 25 sign-off items, among them DRC (0 judged markers on 430 windows), LVS, routing, equivalence, crossings, levels and the bench's checks; both static-drop items passed too (2.03% on VDD and 2.30% on VSS against 2.5%, with a second pair of M8 and M9 straps), and the `ir` item failed only on its pending row, which that run made stale and which has been removed since. It stays open on three: `slack` (setup -45.5 ps at SS in func on 7 endpoints, a merge select register clocked 160 ps late into the line-write port registers; hold -11.5 ps at SS and -28.6 ps at FF on 28 endpoints after the final stage's threshold mend), `clocks` (port registers up to 63.1 ps from the mean against 55.6 ps; clock-pin slew 85.7 ps against 60 ps on 20 pins of the group table RAM's leaf net) and `electrical` (456 data pins over 320 ps of slew at SS). Against top-9 it cleared the static drop, the shift-mode setup miss (the APB request path, with setup repaired to a 40 ps margin at global routing) and most clock-pin slew misses (399 pins to 20, with a slew split of the leaf nets after global routing). Committed since, and tried only to global routing (run top-11): each table RAM's clock pin on its own buffer (the 20 pins) and a 20% slew margin (which cost setup there). Also since: the threshold mend's own session renames nets apart from instances before it extracts, as the final stage does; without it the mend had read hold 12 to 13 ps better than sign-off. Its final stage run again on a copy of top-10's fill database (not signed off) then agreed with the final report (-28.5 ps at BC, TNS -75.6 ps against -179.9 ps). The slice's final stage uses the same script, so slice-8's final stage is rebuilt by the next make and must be signed off again. Records: `runs/top-9.rst`, `runs/top-10.rst`. Flat timing of the whole block (`make flat-timing`, slice-8 and top-10) reads setup -102.3 ps on the core reset into the slices and hold -28.6 ps. The scan chains of the final netlists flush: the slice's four chains of slice-8 (`make scan-flush-slice`) and the top's 21 chains of top-10 (`make scan-flush-top`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
@@ -63,6 +63,6 @@ Required, all installed on the build machine: `signoff` (the project's sign-off;
 bash .ci/run
 ```
 
-CI runs, in parallel: the binary32 adder unit test; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the slice flow through global placement with its placement, constraint and floorplan checks (`make ci-slice-place`); and `signoff run --early` on the slice's placement and the top's synthesized netlist. On a clean clone of commit 6a85439 it gave 3 passed, 0 failed in 70 minutes while a fourteen-thread detailed route held the machine, and 27 minutes for commit 8da9954 with a lighter load; on the new build machine, a clean clone of commit 184a084 gave 3 passed, 0 failed in 15 minutes with only a short two-thread query beside it, the top's coverage and mutants being the longest step, and clean clones of commits cf9f69c and 2775976 gave 3 passed, 0 failed in 18 minutes each, at low priority beside the top's sign-off and a detailed route.
+CI runs, in parallel: the binary32 adder unit test; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the slice flow through global placement with its placement, constraint and floorplan checks (`make ci-slice-place`); and `signoff run --early` on the slice's placement and the top's synthesized netlist. On a clean clone of commit 6a85439 it gave 3 passed, 0 failed in 70 minutes while a fourteen-thread detailed route held the machine, and 27 minutes for commit 8da9954 with a lighter load; on the new build machine, a clean clone of commit 184a084 gave 3 passed, 0 failed in 15 minutes with only a short two-thread query beside it, the top's coverage and mutants being the longest step, and clean clones of commits cf9f69c, 2775976 and bf21fa0 gave 3 passed, 0 failed in 16 to 18 minutes each, at low priority beside the top's sign-off and a detailed route.
 
 Outside CI: `make bench` (the bench alone), `make model` (the Murphi models, about 8 minutes), the flow targets in `flow/slice.mk` and `flow/top.mk` (`slice-place`, `slice-gds`, `slice-views`, `slice-eco`, `top-place`, `top-gds` and the stages between), the project's own checks (`make scan-flush`, `make reset-four-state`, `make slvt-share`, `make ir-split`, `make flat-timing`), and `make signoff`, which rebuilds both levels to GDS and runs the whole sign-off and the own checks (hours). `make signoff` has not yet run to its end.
