@@ -1,5 +1,6 @@
 .PHONY: top-bumps top-synth top-floorplan top-global-place top-place top-timing check-top-place clean-top
 .PHONY: top-grid-drop top-cts top-grt top-route top-final top-gds top-slice-latency top-clean-route
+.PHONY: top-eco top-eco-round
 
 # TOP
 # ORFS reruns a stage only when its database inputs change. A stage whose own
@@ -77,6 +78,29 @@ top-final: top-route
 	$(TOP_ORFS) finish 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS)
 
 top-gds: top-final
+
+# ECO
+# A last round on the routed top, in a variant of its own (top_eco.tcl): its
+# database takes the place of the fill stage's, and the final stage then runs
+# on it as usual. TOP_ECO_SOURCE names the results that it starts from.
+TOP_ECO_SOURCE = $(TOP_RESULTS)
+TOP_ECO_VARIANT = eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rae_top/$(TOP_ECO_VARIANT)
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
+top-eco: top-final
+	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-eco-round
+
+top-eco-round:
+	$(call rae_restart,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_SCRIPTS)/top_eco.tcl $(TOP_ECO_SOURCE)/6_1_fill.odb)
+	if [ ! -f $(TOP_ECO_RESULTS)/6_1_fill.odb ]; then \
+	  cp $(TOP_ECO_SOURCE)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_0_eco_in.odb && \
+	  cp $(TOP_ECO_SOURCE)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_0_eco_in.sdc && \
+	  cp $(TOP_ECO_SOURCE)/1_2_yosys.v $(TOP_ECO_SOURCE)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/ && \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS) && \
+	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc || exit 1; \
+	fi
+	$(TOP_ECO_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS)
 
 # Supply drop at the table RAMs on the global placement, for a grid variant
 # (TOP_GRID, by default the committed grid) against the floorplan's own.

@@ -185,15 +185,29 @@ proc rae_hold_vt {} {
       break
     }
     # Path objects go stale once a cell changes, so every path's cells are
-    # listed first.
+    # listed first. A path's points begin with its launch clock's network:
+    # only the cells from its startpoint on are the data path's. The clock
+    # network's cells were once taken as well: in the first ECO of the routed
+    # top (run top-12), which had put new buffers on leaf nets, slowing clock
+    # cells moved the capture clocks of other paths too, and hold at BC went
+    # from -54.7 to -91.6 ps over four rounds.
     set path_cells {}
     foreach path $paths {
+      set start [get_full_name [get_property $path startpoint]]
+      set on_data 0
       set cells {}
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
+        if {!$on_data} {
+          set on_data [expr {[get_full_name $pin] eq $start}]
+          continue
+        }
         if {[get_property $pin direction] eq "output"} {
           lappend cells [list [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]]
         }
+      }
+      if {!$on_data} {
+        utl::error FLW 974 "the startpoint $start is not among its path's points"
       }
       lappend path_cells $cells
     }
