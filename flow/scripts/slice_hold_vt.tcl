@@ -168,6 +168,21 @@ proc rae_clock_slew_vt {} {
   utl::info FLW 969 "$swapped clock cells sped up by one threshold step"
 }
 
+# Worst hold slack and total negative hold slack over the loaded corners,
+# and the worst setup slack, in ps
+proc rae_hold_state {} {
+  set worst 1e9
+  set tns 0.0
+  set setup 1e9
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
+    set tns [expr {$tns + [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]}]
+    set setup [expr {min($setup, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
+  }
+  return [list $worst $tns $setup]
+}
+
 proc rae_hold_vt {} {
   # The stage's variables leave out HOLD_SLACK_MARGIN: the flow's margin
   # comes under a name of its own.
@@ -175,6 +190,7 @@ proc rae_hold_vt {} {
   set setup_margin 20.0
 
   set swapped 0
+  set clock_swaps 0
   set refused {}
   for {set round 1} {$round <= 20} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack \
@@ -185,12 +201,8 @@ proc rae_hold_vt {} {
       break
     }
     # Path objects go stale once a cell changes, so every path's cells are
-    # listed first. A path's points begin with its launch clock's network:
-    # only the cells from its startpoint on are the data path's. The clock
-    # network's cells were once taken as well: in the first ECO of the routed
-    # top (run top-12), which had put new buffers on leaf nets, slowing clock
-    # cells moved the capture clocks of other paths too, and hold at BC went
-    # from -54.7 to -91.6 ps over four rounds.
+    # listed first, each marked as of the data path (from the startpoint on)
+    # or of the launch clock's network before it.
     set path_cells {}
     foreach path $paths {
       set start [get_full_name [get_property $path startpoint]]
@@ -198,13 +210,13 @@ proc rae_hold_vt {} {
       set cells {}
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {!$on_data} {
-          set on_data [expr {[get_full_name $pin] eq $start}]
+        if {[get_full_name $pin] eq $start} {
+          set on_data 1
+        }
+        if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell]} {
           continue
         }
-        if {[get_property $pin direction] eq "output"} {
-          lappend cells [list [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]]
-        }
+        lappend cells [list [get_full_name $cell] [get_full_name $pin] [expr {!$on_data}]]
       }
       if {!$on_data} {
         utl::error FLW 974 "the startpoint $start is not among its path's points"
@@ -213,13 +225,13 @@ proc rae_hold_vt {} {
     }
     set changed 0
     set done {}
+    set clock_trials 0
     foreach cells $path_cells {
-      # The cell of the data path, from the launching register on, with the
-      # most setup slack
+      # The cell of the path with the most setup slack
       set best ""
       set best_slack -1e9
       foreach entry $cells {
-        lassign $entry name pin_name
+        lassign $entry name pin_name on_clock
         if {[dict exists $done $name] || [dict exists $refused $name]} {
           continue
         }
@@ -233,10 +245,24 @@ proc rae_hold_vt {} {
           set best $name
           set best_slack $slack
           set best_pin $pin_name
+          set best_clock $on_clock
         }
       }
       if {$best eq "" || $best_slack < $setup_margin + 20.0} {
         continue
+      }
+      # A cell of the launch clock's network moves every register below it,
+      # capture as well as launch, so it may put other endpoints under. One
+      # is kept only if the worst hold slack over the corners does not fall,
+      # the total negative hold slack rises and the worst setup slack stays
+      # above the setup margin (or where it was); at most 100 are tried a
+      # round, since each trial times the whole design again.
+      if {$best_clock} {
+        if {$clock_trials >= 100} {
+          continue
+        }
+        incr clock_trials
+        lassign [rae_hold_state] worst_before tns_before setup_before
       }
       set inst [get_cells $best]
       set old [get_property $inst ref_name]
@@ -246,6 +272,16 @@ proc rae_hold_vt {} {
         replace_cell $inst $old
         dict set refused $best 1
         continue
+      }
+      if {$best_clock} {
+        lassign [rae_hold_state] worst_after tns_after setup_after
+        if {$worst_after < $worst_before || $tns_after <= $tns_before
+            || $setup_after < min($setup_before, $setup_margin)} {
+          replace_cell $inst $old
+          dict set refused $best 1
+          continue
+        }
+        incr clock_swaps
       }
       incr changed
       incr swapped
@@ -257,7 +293,7 @@ proc rae_hold_vt {} {
   }
 
   set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
-  utl::info FLW 963 "$swapped threshold swaps for hold, [dict size $refused] taken back for setup; [llength $paths] endpoints under 0 ps after them"
+  utl::info FLW 963 "$swapped threshold swaps for hold ($clock_swaps of them on launch clock paths), [dict size $refused] taken back; [llength $paths] endpoints under 0 ps after them"
   foreach corner $::env(CORNERS) {
     set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]
     set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0] slack]

@@ -62,10 +62,26 @@ source $::env(RAE_SCRIPTS)/top_pre_grt.tcl
 set res_aware {}
 append_env_var res_aware ENABLE_RESISTANCE_AWARE -resistance_aware 0
 
+# HOLD BY THRESHOLD VOLTAGE
+# The final stage's threshold mend first, on the extracted parasitics alone:
+# a swap keeps each net's extracted parasitics only while no estimate is set
+# up. (In the first ECO, run top-12, the mend ran after the estimates below,
+# and hold at BC fell from -54.7 to -91.6 ps over four rounds, which slowing
+# data-path cells alone cannot do: either cells of launch clock paths were
+# slowed (the mend now keeps such a swap only if the whole design gains) or
+# each swap replaced its nets' extracted parasitics with placement
+# estimates; both are ruled out here.) What it
+# leaves, and what the clock changes below add, gets delay cells.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+rae_hold_vt
+
 # PARASITICS
-# Placement estimates first, so that the nets that the repairs below create
-# or change get an estimate; the extracted parasitics then replace them on
-# every net that the ECO leaves alone.
+# Placement estimates, so that the nets that the repairs below create or
+# change get an estimate; the extracted parasitics then replace them on every
+# net that the ECO leaves alone (a threshold swap leaves a net's wires as
+# they are).
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -98,7 +114,7 @@ proc eco_report {when} {
   }
   utl::info FLW 943 "$when: [sta::max_slew_violation_count] pins over their slew limit"
 }
-eco_report "before the ECO"
+eco_report "after the threshold mend"
 
 # The database as it was, to tell new, resized and moved cells afterwards.
 # A threshold swap keeps the cell's layout, so masters are compared without
@@ -326,10 +342,7 @@ repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_buffer_removal -verbo
 eco_report "after setup"
 
 # HOLD
-# Threshold swaps first, which move no wire; delay cells then for the
-# endpoints still under the margin, on paths whose cells are all at their
-# slowest threshold.
-rae_hold_vt
+# Delay cells for the endpoints still under the margin.
 repair_timing -hold -hold_margin $::env(RAE_HOLD_MARGIN) -setup_margin 10 -verbose
 eco_report "after hold"
 
