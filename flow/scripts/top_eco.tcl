@@ -17,7 +17,8 @@
 #   outputs) and hold down to -28.6 ps at FF on paths whose cells were all at
 #   their slowest threshold already.
 # Each is mended here on the extracted parasitics of the routed top, which is
-# what sign-off reads, and only the nets whose pins change are routed again.
+# what sign-off reads; the top is then routed again in detail from its
+# guides (ROUTING FROM THE GUIDES below).
 #
 # Two sessions, as in the threshold mend: the extraction reorders the routed
 # wires of the database it runs in, so it runs in a session of its own that
@@ -397,6 +398,28 @@ dict for {name net} $touched {
 utl::info FLW 947 "$new_cells new cells; [dict size $touched] nets touched by the ECO, $unwired of them unwired"
 global_route -end_incremental {*}$res_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ROUTING FROM THE GUIDES
+# The first ECO (run top-12) kept the wires of the nets that it had not
+# touched, and its detailed route stopped in its third pass, after 40
+# minutes, on a flop's scan-enable pin without an access point (DRT-1231),
+# on a net that the ECO had not touched. That route reworked the whole top
+# all the same (31,044 violations after its first pass, against 23,225 in
+# top-10's own route, and 29.5 GB). So every signal wire is taken off, and
+# the top is routed again from its guides: global routing's, with the ECO's
+# nets rerouted incrementally.
+set unwired 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+utl::info FLW 951 "signal wires taken off $unwired nets"
 
 # ROUTE AND FILL
 # With the route stage's own arguments.
