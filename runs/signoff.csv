@@ -7,7 +7,7 @@ rae_slice,excepted_endpoints,0
 rae_slice,exceptions,2
 rae_slice,hold_slack_ns,0.001702
 rae_slice,period_ns,1.111
-rae_slice,power_mw,44.1233
+rae_slice,power_mw,44.1231
 rae_slice,setup_slack_ns,0.011745
 rae_slice,synth_cells,65610
 rae_slice,timed_endpoints,73758

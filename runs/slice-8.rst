@@ -197,3 +197,26 @@ chain, 4,692 shifts, 95 s), and ``make reset-four-state`` (RTL, both levels)
 found no control output unknown after reset. ``make slvt-share``,
 ``make ir-split`` and ``make flat-timing`` read both levels' final databases,
 and the top has none from this session, so they were not run.
+
+slice-9: slice-8's final stage rebuilt
+--------------------------------------
+
+The threshold mend's session now renames nets apart from instances before it
+extracts, as the final stage does, and keeps a swap on a launch clock path
+only if the whole design gains (commits 82721df and c6042e1). Both change a
+stage input of the final stage, so ``make slice-views`` rebuilt slice-8's
+final stage and views from its routed database (flow of commit c6042e1,
+four threads, about 15 minutes with the views).
+
+The mend made the same 188 swaps as before (0 on launch clock paths; 192
+endpoints under its 6 ps margin at first, worst -4.2 ps), and the final
+report read setup +2.4 ps at WC and hold +4.4 ps at BC. A first form of the
+change, which left the launching register itself out of the candidates,
+made 49 swaps and left hold at -4.2 ps at BC; it was replaced before any
+sign-off.
+
+Whole sign-off (``signoff run signoff/rae_slice.toml -j 5 --record``,
+45 minutes beside the top's ECO): **SIGNOFF PASS**, 28 passed, with the same
+figures as slice-8 (setup +11.7 ps at SS, hold +1.7 ps at FF, DRC 0 with
+30,384 stock-block markers not judged, IR 0.38%, 82,653 placed cells); only
+the power figure moved, from 44.1233 to 44.1231 mW.
