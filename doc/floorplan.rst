@@ -360,6 +360,19 @@ gated trees are not clustered by the tree builder). The port registers are
 then held within 40 ps of the mean, and hold is repaired on global-route
 parasitics.
 
+A last round on the routed top (``top_eco.tcl``, ``make top-eco``) works on
+the top's own extraction of its routed database, since the port registers
+moved by about 23 ps and data slews grew past 320 ps between global-route
+parasitics and sign-off's (top-9, top-10). It runs the final stage's
+threshold mend first; puts a ``BUFx4`` ahead of the port registers that are
+clocked more than 45 ps before the mean at some corner; moves a register
+that drives a slice's ``rst_n`` and is clocked more than 10 ps from the mean
+to a nearby leaf near it (the slices' reset budget counts from the mean, and
+flat timing of top-10 read -102.3 ps there where the slices' views passed);
+gives clock pins over 50 ps of slew at TC leaf buffers of their own; repairs
+slew, setup and hold; and routes the top again in detail from its guides.
+The final stage then runs on its database.
+
 Checks
 ------
 

@@ -214,6 +214,26 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      - none
      - not routed
      - 1,383 slew buffers at global routing
+   * - slice-9
+     - ``rae_slice``
+     - c6042e1 (flow, final stage on slice-8's routed database), RTL f5fc465
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - +11.7 at sign-off, SS (+2.4 in the final report, WC)
+     - 0
+     - +1.7 at FF (sign-off)
+     - as slice-8
+     - sign-off DRC 0
+     - as slice-8
+   * - top-12
+     - ``rae_top``
+     - a97f19d (flow, ECO on top-10's fill database), RTL f5fc465; slice-9's views
+     - ECO; detailed routing stopped on DRT-1231 in its third pass (a trial)
+     - +21.5 in the ECO session, WC (estimates on the changed nets)
+     -
+     - +5.0 at BC in the ECO session, after 50 delay cells
+     - not run
+     - 2,162 router violations after the second pass
+     - 549 new cells
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``
@@ -222,5 +242,5 @@ tree), ``top_route.png``, ``top9_route.png`` and ``top10_route.png`` (top-7, top
 Records: ``slice-2.rst``, ``slice-6.rst``, ``slice-7.rst``, ``top-4.rst``,
 ``top-5.rst``, ``top-6.rst``, ``top-7.rst``, ``slice-8.rst``, ``top-8.rst``,
 ``top-ir-1.rst`` (grid variants over the table RAMs, on a placed top),
-``top-9.rst`` (with the trials made on its databases) and ``top-10.rst``
-(with the trial top-11).
+``top-9.rst`` (with the trials made on its databases), ``top-10.rst``
+(with the trial top-11), ``slice-8.rst`` (with slice-9) and ``top-12.rst``.
