@@ -74,7 +74,7 @@ top-clean-route:
 # as the slice's final stage does.
 TOP_FINAL_ARGS = $(SLICE_VT) 'CORNERS=WC TC BC'
 top-final: top-route
-	$(call top_restart,6_1_fill.odb,$(addprefix $(TOP_SCRIPTS)/,unique_names.tcl top_final.tcl slice_hold_vt.tcl top_final_report.tcl))
+	$(call top_restart,6_1_fill.odb,$(addprefix $(TOP_SCRIPTS)/,unique_names.tcl top_final.tcl slice_hold_vt.tcl top_setup_vt.tcl top_final_report.tcl))
 	$(TOP_ORFS) finish 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS)
 
 top-gds: top-final

@@ -28,3 +28,8 @@ pdngen
 # threshold swaps on the routed and extracted top, in a session of its own,
 # as on the slice.
 source $::env(RAE_SCRIPTS)/slice_hold_vt.tcl
+
+# SETUP AND SLEW BY THRESHOLD VOLTAGE
+# After the hold mend: endpoints under 5 ps of setup and pins over the slew
+# limit get faster thresholds in place, short of the hold margin.
+source $::env(RAE_SCRIPTS)/top_setup_vt.tcl
