@@ -1,6 +1,6 @@
 .PHONY: top-bumps top-synth top-floorplan top-global-place top-place top-timing check-top-place clean-top
 .PHONY: top-grid-drop top-cts top-grt top-route top-final top-gds top-slice-latency top-clean-route
-.PHONY: top-eco top-eco-round
+.PHONY: top-eco top-eco-round top-eco-fix top-eco-fix-round
 
 # TOP
 # ORFS reruns a stage only when its database inputs change. A stage whose own
@@ -101,6 +101,28 @@ top-eco-round:
 	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc || exit 1; \
 	fi
 	$(TOP_ECO_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS)
+
+# A second round on the first one's routed database (top_eco_fix.tcl): a few
+# cells for what the final stage's threshold swaps cannot mend, with every
+# other wire kept, in a variant of its own.
+TOP_FIX_SOURCE = $(TOP_ECO_RESULTS)
+TOP_FIX_VARIANT = eco_fix
+TOP_FIX_RESULTS = $(TOP_WORK)/results/asap7/rae_top/$(TOP_FIX_VARIANT)
+TOP_FIX_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_FIX_VARIANT)
+top-eco-fix: top-eco
+	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-eco-fix-round
+
+top-eco-fix-round:
+	$(call rae_restart,$(TOP_FIX_RESULTS)/6_1_fill.odb,$(TOP_SCRIPTS)/top_eco_fix.tcl $(TOP_FIX_SOURCE)/6_1_fill.odb)
+	if [ ! -f $(TOP_FIX_RESULTS)/6_1_fill.odb ]; then \
+	  cp $(TOP_FIX_SOURCE)/6_1_fill.odb $(TOP_FIX_RESULTS)/6_0_eco_in.odb && \
+	  cp $(TOP_FIX_SOURCE)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_0_eco_in.sdc && \
+	  cp $(TOP_FIX_SOURCE)/1_2_yosys.v $(TOP_FIX_SOURCE)/1_2_yosys.sdc $(TOP_FIX_RESULTS)/ && \
+	  $(TOP_FIX_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix \
+	    'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS) && \
+	  cp $(TOP_FIX_RESULTS)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_final.sdc || exit 1; \
+	fi
+	$(TOP_FIX_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS)
 
 # Supply drop at the table RAMs on the global placement, for a grid variant
 # (TOP_GRID, by default the committed grid) against the floorplan's own.
