@@ -83,6 +83,38 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# HOLD THAT THE THRESHOLD MEND CANNOT MEND
+# The endpoints still under 0 ps after the mend get delay cells
+# (HB1xp67) ahead of their pin, one for each 12 ps under the hold margin, at
+# most three, if their setup slack leaves 60 ps a cell. The count is taken
+# from the extracted parasitics before any cell is added: a new net has
+# none here, and the nets that it splits lose theirs.
+rae_hold_vt
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  lappend endpoints [list [get_full_name $pin] [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+set delay_cells 0
+foreach entry $endpoints {
+  lassign $entry name hold setup
+  set cells [expr {min(3, int(ceil(($::env(RAE_HOLD_MARGIN) - $hold) / 12.0)))}]
+  if {$setup < 60.0 * $cells} {
+    utl::warn FLW 934 [format "%s: hold %.1f ps, setup %.1f ps, too little setup slack for %d delay cells" \
+      $name $hold $setup $cells]
+    continue
+  }
+  for {set count 0} {$count < $cells} {incr count} {
+    set pin [get_pins $name]
+    lassign [pin_location $pin] x y
+    insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name eco_fix_hold -net_name eco_fix_hold
+    incr delay_cells
+  }
+  utl::info FLW 935 [format "%s: hold %.1f ps, setup %.1f ps: %d delay cells" $name $hold $setup $cells]
+}
+utl::info FLW 936 "$delay_cells delay cells"
+
 # CLOCK-PIN SLEW
 # As in the first ECO, with the final stage's own target of 55 ps at TC:
 # the pins over it are grouped by place (within 20 um of a group's centre),
@@ -140,26 +172,6 @@ dict for {name pins} $over {
   }
 }
 utl::info FLW 933 "$added leaf buffers added for clock-pin slew"
-
-# HOLD THAT THE THRESHOLD MEND CANNOT MEND
-rae_hold_vt
-set delay_cells 0
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
-  for {set count 0} {$count < 4 && [get_property [get_pins $name] slack_min] < 2.0} {incr count} {
-    if {[get_property [get_pins $name] slack_max] < 40.0} {
-      utl::warn FLW 934 "$name: setup slack under 40 ps, no delay cell"
-      break
-    }
-    lassign [pin_location [get_pins $name]] x y
-    insert_buffer -load_pins [get_pins $name] -buffer_cell HB1xp67_ASAP7_75t_L \
-      -location [list $x $y] -buffer_name eco_fix_hold -net_name eco_fix_hold
-    incr delay_cells
-  }
-  utl::info FLW 935 [format "%s: hold %.1f ps after the delay cells" $name [get_property [get_pins $name] slack_min]]
-}
-utl::info FLW 936 "$delay_cells delay cells"
 
 # The mend's swaps are taken back.
 set restored 0

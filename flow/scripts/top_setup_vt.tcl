@@ -148,7 +148,19 @@ proc rae_setup_vt {} {
       if {$faster eq "" || [string match ICG* [get_property $inst ref_name]]} {
         continue
       }
+      # A driver on a clock path moves the registers below it, so a swap
+      # is kept only if the worst setup slack over the corners stays above
+      # the setup margin (or where it was). (Without this check, on top-13's
+      # routed database, the slew swaps took setup at WC from +4.7 to
+      # -179.3 ps.)
+      set setup_before [lindex [rae_hold_state] 2]
+      set old [get_property $inst ref_name]
       if {[rae_try_faster $inst $faster $hold_margin]} {
+        if {[lindex [rae_hold_state] 2] < min($setup_before, $setup_margin)} {
+          replace_cell $inst $old
+          dict set refused $name 1
+          continue
+        }
         incr changed
         incr slew_swaps
       } else {
