@@ -102,24 +102,28 @@ top-eco-round:
 	fi
 	$(TOP_ECO_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS)
 
-# A second round on the first one's routed database (top_eco_fix.tcl): a few
-# cells for what the final stage's threshold swaps cannot mend, with every
-# other wire kept, in a variant of its own.
+# A second round of the same stage on the first one's routed database, with
+# wider margins for the drift of a whole detailed route (top_eco.tcl, MARGINS):
+# clock pins to 40 ps at TC, slew repair to 20% under the limit, hold to
+# 15 ps. (A round that added only a few cells and kept every other wire,
+# top-15, stopped in detailed routing on a pin without an access point, as
+# top-12 had.)
 TOP_FIX_SOURCE = $(TOP_ECO_RESULTS)
 TOP_FIX_VARIANT = eco_fix
 TOP_FIX_RESULTS = $(TOP_WORK)/results/asap7/rae_top/$(TOP_FIX_VARIANT)
 TOP_FIX_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_FIX_VARIANT)
+TOP_FIX_MARGINS = RAE_ECO_CLOCK_SLEW=40 RAE_ECO_SLEW_MARGIN=20 RAE_ECO_HOLD_MARGIN=15
 top-eco-fix: top-eco
 	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-eco-fix-round
 
 top-eco-fix-round:
-	$(call rae_restart,$(TOP_FIX_RESULTS)/6_1_fill.odb,$(TOP_SCRIPTS)/top_eco_fix.tcl $(TOP_FIX_SOURCE)/6_1_fill.odb)
+	$(call rae_restart,$(TOP_FIX_RESULTS)/6_1_fill.odb,$(TOP_SCRIPTS)/top_eco.tcl $(TOP_FIX_SOURCE)/6_1_fill.odb)
 	if [ ! -f $(TOP_FIX_RESULTS)/6_1_fill.odb ]; then \
 	  cp $(TOP_FIX_SOURCE)/6_1_fill.odb $(TOP_FIX_RESULTS)/6_0_eco_in.odb && \
 	  cp $(TOP_FIX_SOURCE)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_0_eco_in.sdc && \
 	  cp $(TOP_FIX_SOURCE)/1_2_yosys.v $(TOP_FIX_SOURCE)/1_2_yosys.sdc $(TOP_FIX_RESULTS)/ && \
-	  $(TOP_FIX_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix \
-	    'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS) && \
+	  $(TOP_FIX_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS) $(TOP_FIX_MARGINS) && \
 	  cp $(TOP_FIX_RESULTS)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_final.sdc || exit 1; \
 	fi
 	$(TOP_FIX_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS)

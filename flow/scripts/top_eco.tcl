@@ -24,6 +24,22 @@
 # wires of the database it runs in, so it runs in a session of its own that
 # writes the parasitics to a file (6_0_eco.spef) and nothing else.
 
+# MARGINS
+# The first round takes the defaults. A second round on the first one's
+# routed database (make top-eco-fix) gives wider ones, for the drift that a
+# detailed route of the whole top brings: top-13's final stage read setup
+# 49 ps below the ECO's own figure, hold 12 ps below, 79 pins over the slew
+# limit against 12, and a clock pin at 80.3 ps of slew that had read 50.0.
+proc eco_margin {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set clock_slew_target [eco_margin RAE_ECO_CLOCK_SLEW 50.0]
+set slew_margin [eco_margin RAE_ECO_SLEW_MARGIN 10]
+set eco_hold_margin [eco_margin RAE_ECO_HOLD_MARGIN $::env(RAE_HOLD_MARGIN)]
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 source $::env(RAE_SCRIPTS)/unique_names.tcl
@@ -285,11 +301,11 @@ set worst 0.0
 foreach pin [all_registers -clock_pins] {
   set slew [rae_pin_slew $pin $slew_scenes]
   set worst [expr {max($worst, $slew)}]
-  if {$slew > 50.0} {
+  if {$slew > $clock_slew_target} {
     dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
-utl::info FLW 945 [format "clock-pin slew at TC: worst %.1f ps, %d nets with pins over 50 ps" $worst [dict size $over]]
+utl::info FLW 945 [format "clock-pin slew at TC: worst %.1f ps, %d nets with pins over %.0f ps" $worst [dict size $over] $clock_slew_target]
 set added 0
 dict for {name pins} $over {
   set net [get_nets $name]
@@ -334,7 +350,7 @@ utl::info FLW 946 "$added leaf buffers added for clock-pin slew"
 # The slew of the nets that sign-off found over the limit is read from the
 # extracted parasitics here, so the slice's margin of 10% serves.
 eco_report "after the clock changes"
-repair_design -slew_margin 10 -cap_margin 0 -verbose
+repair_design -slew_margin $slew_margin -cap_margin 0 -verbose
 eco_report "after the design rules"
 
 # SETUP
@@ -344,7 +360,7 @@ eco_report "after setup"
 
 # HOLD
 # Delay cells for the endpoints still under the margin.
-repair_timing -hold -hold_margin $::env(RAE_HOLD_MARGIN) -setup_margin 10 -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 10 -verbose
 eco_report "after hold"
 
 # LEGALISATION
