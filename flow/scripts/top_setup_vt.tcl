@@ -19,6 +19,15 @@
 # that, extracts it and writes the swaps to a list, and the final session
 # applies them.
 
+# Worst setup slack over the loaded corners, in ps, from the path search:
+# in this session's first form (top-14), sta::worst_slack_scene read -179.3
+# ps at WC after the swaps where the path search and the final report read
+# +5.0 ps.
+proc rae_worst_setup {} {
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+  return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+
 proc rae_setup_vt {} {
   set setup_margin 5.0
   set hold_margin $::env(RAE_HOLD_MARGIN)
@@ -153,10 +162,10 @@ proc rae_setup_vt {} {
       # the setup margin (or where it was). (Without this check, on top-13's
       # routed database, the slew swaps took setup at WC from +4.7 to
       # -179.3 ps.)
-      set setup_before [lindex [rae_hold_state] 2]
+      set setup_before [rae_worst_setup]
       set old [get_property $inst ref_name]
       if {[rae_try_faster $inst $faster $hold_margin]} {
-        if {[lindex [rae_hold_state] 2] < min($setup_before, $setup_margin)} {
+        if {[rae_worst_setup] < min($setup_before, $setup_margin)} {
           replace_cell $inst $old
           dict set refused $name 1
           continue
@@ -174,9 +183,9 @@ proc rae_setup_vt {} {
 
   utl::info FLW 955 "$swapped threshold swaps for setup and $slew_swaps for slew, [dict size $refused] refused for hold"
   foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    utl::info FLW 955 [format "%s: setup %.1f ps, hold %.1f ps" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0] slack]
+    utl::info FLW 955 [format "%s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
   }
   utl::info FLW 954 "after the swaps: [sta::max_slew_violation_count] pins over their slew limit"
 }
