@@ -94,16 +94,6 @@ foreach corner $::env(CORNERS) {
 }
 rae_hold_vt
 
-# PARASITICS
-# Placement estimates, so that the nets that the repairs below create or
-# change get an estimate; the extracted parasitics then replace them on every
-# net that the ECO leaves alone (a threshold swap leaves a net's wires as
-# they are).
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-
 proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -345,6 +335,18 @@ dict for {name pins} $over {
   }
 }
 utl::info FLW 946 "$added leaf buffers added for clock-pin slew"
+
+# PARASITICS
+# Placement estimates, so that the nets that the repairs below create or
+# change get an estimate; the extracted parasitics then replace them on every
+# net that the ECO leaves alone (a threshold swap leaves a net's wires as
+# they are). The clock changes above are made before: with the estimates set
+# up, insert_buffer stopped on EST-0104 (inconsistent parasitics state) in
+# the second round of run top-16.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 
 # DESIGN RULES
 # The slew of the nets that sign-off found over the limit is read from the
