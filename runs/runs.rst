@@ -234,13 +234,45 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      - not run
      - 2,162 router violations after the second pass
      - 549 new cells
+   * - top-13
+     - ``rae_top``
+     - 44b5ae9 (flow, ECO on top-10's fill database, routed again from the guides), RTL f5fc465; slice-9's views
+     - routed, GDS; final report (not taken to sign-off)
+     - -30.4 in the final report, WC (+20.2 in the ECO session)
+     - -338 (final report, WC)
+     - -6.8 at BC in the final report (1 endpoint)
+     - none
+     - 0 router violations (seven passes)
+     - 704 new cells in the ECO
+   * - top-14
+     - ``rae_top``
+     - f4ed2a5 (flow, final stage on top-13's fill database), RTL f5fc465; slice-9's views
+     - routed, GDS, whole sign-off (SIGNOFF FAIL: slack, clocks, electrical open)
+     - setup passes at sign-off (+5.0 in the final report, WC)
+     - 0
+     - -6.8 at FF, sign-off (1 endpoint)
+     - as top-13
+     - see ``top-14.rst``
+     - 154,665 routed, 73% of the core
+   * - top-15
+     - ``rae_top``
+     - f4ed2a5 (flow, a few-cell ECO over kept wires on top-13's fill database; its script was removed in 913ffbe), RTL f5fc465
+     - ECO; detailed routing stopped on DRT-1231 in its first pass (a trial)
+     -
+     -
+     - -7.7 at BC in the ECO session before its 4 delay cells
+     - not run
+     - not routed
+     - 6 new cells
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``
 (slice-6, slice-7 and slice-8 routed, the flow's own routing images), ``top_cts.png`` (top-4 after its
-tree), ``top_route.png``, ``top9_route.png`` and ``top10_route.png`` (top-7, top-9 and top-10 routed, the flow's own routing images).
+tree), ``top_route.png``, ``top9_route.png``, ``top10_route.png`` and ``top14_route.png`` (top-7, top-9, top-10 and top-14 routed, the flow's own routing images).
 Records: ``slice-2.rst``, ``slice-6.rst``, ``slice-7.rst``, ``top-4.rst``,
 ``top-5.rst``, ``top-6.rst``, ``top-7.rst``, ``slice-8.rst``, ``top-8.rst``,
 ``top-ir-1.rst`` (grid variants over the table RAMs, on a placed top),
 ``top-9.rst`` (with the trials made on its databases), ``top-10.rst``
-(with the trial top-11), ``slice-8.rst`` (with slice-9) and ``top-12.rst``.
+(with the trial top-11), ``slice-8.rst`` (with slice-9), ``top-12.rst``,
+``top-13.rst``, ``top-14.rst`` (with its own checks), ``top-15.rst`` and
+``top-16.rst``.

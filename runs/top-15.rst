@@ -4,7 +4,8 @@ top-15: a second ECO of a few cells over kept wires (a trial, stopped in detaile
 top-15 tried, on top-13's fill database, a round that added only the cells
 for what the final stage's threshold swaps cannot mend, kept every other
 wire and routed again only the nets on the new cells (variant ``t15``, eight
-threads, a script of its own that has since been removed):
+threads, flow of commit f4ed2a5 with a script of its own, removed in commit
+913ffbe):
 
 - hold: after the threshold mend in the ECO's session, 2 endpoints under
   0 ps (``...g_quarter[3].stored_data[118]/SI`` at -7.7 ps and
