@@ -264,6 +264,16 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      - not run
      - not routed
      - 6 new cells
+   * - top-16
+     - ``rae_top``
+     - c778bf8 (flow, the ECO stage's second round on top-13's fill database), RTL f5fc465; slice-9's views
+     - routed, GDS; final report (not taken to sign-off)
+     - +5.4 in the final report, WC
+     - 0
+     - 0.0 at BC in the final report
+     - none
+     - 0 router violations (eight passes)
+     - 5,692 new cells in the ECO
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``

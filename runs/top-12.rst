@@ -1,5 +1,5 @@
 top-12: a first ECO on top-10's routed database (a trial, stopped in detailed routing)
-=====================================================================================
+======================================================================================
 
 top-12 runs the top's ECO stage (``flow/scripts/top_eco.tcl``, ``make
 top-eco-round``) in its first form, commit a97f19d without its slice-reset

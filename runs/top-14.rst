@@ -1,5 +1,5 @@
 top-14: top-13's final stage again, with a setup and slew mend by threshold
-==========================================================================
+===========================================================================
 
 top-14 runs the final stage again on top-13's fill database (variant
 ``t14``, ``do-6_report do-gds`` with the flow's final-stage arguments, five
@@ -26,3 +26,59 @@ The session's own summary read setup -179.3 ps at WC from
 ``sta::worst_slack_scene`` after the swaps, where its path search and the
 final report read +5.0 ps; the mend now takes the worst setup slack from
 the path search.
+
+Sign-off
+--------
+
+Whole run (``signoff run signoff/rae_top.toml -j 4 --record -D
+top_results=.../t14``, 2 hours beside top-16's ECO and detailed route):
+**SIGNOFF FAIL**, 25 passed; open: slack, clocks, electrical; failed:
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+   * - setup, SS / TT / FF, func
+     - +5.0 / +146.2 / +215.4 ps (shift +7.6 ps at SS)
+     - 0
+   * - hold, SS / TT / FF
+     - +7.8 / +6.7 / -6.8 ps (one endpoint at FF,
+       ``u_merge/g_slice[2].data[107]`` into
+       ``...g_buffer[2].g_quarter[3].stored_data[107]``)
+     - 0
+   * - port registers from the mean
+     - 50.2 ps
+     - 55.6 ps
+   * - clock-pin slew at TT
+     - 80.3 ps on one of 13,452 pins
+       (``u_merge/g_slice[3].g_buffer[0].g_quarter[3].stored_data[76]``)
+     - 60 ps
+   * - data slew over 320 ps
+     - 58 pins at SS (worst ``u_slice1/in_data[454]``, 361.4 ps), 26 at TT,
+       42 at FF
+     - none
+   * - static drop
+     - 1.46% (10.2 mV)
+     - 2.5%
+   * - DRC
+     - 0 judged markers on 430 windows (280,722 in 18 rules that stock
+       blocks break too, not judged)
+     - 0
+   * - LVS, routing, equivalence, RTL comparison, crossings, gatesim,
+       bench, coverage, mutants
+     - pass
+     -
+   * - placed cells, utilization
+     - 54,747, 73.2%
+     -
+
+``levels`` failed with "no run of its own has judged this GDS" for
+``rae_slice``: the slice's sign-off folder was emptied and filled again 27
+seconds into this run (15:47 to 16:11, a PASS on the same GDS, its record
+compared rather than written), and the open list had changed since
+slice-9's own run. top-10's run, with slice-8's own run fresh, had passed
+it. A run of the slice on its own right before the top's is the remedy
+tried next (top-16).

@@ -1,5 +1,5 @@
 top-15: a second ECO of a few cells over kept wires (a trial, stopped in detailed routing)
-=========================================================================================
+==========================================================================================
 
 top-15 tried, on top-13's fill database, a round that added only the cells
 for what the final stage's threshold swaps cannot mend, kept every other

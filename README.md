@@ -16,26 +16,26 @@ The design is **not signed off**: the slice is, the top is not.
 
 The slice (run slice-9: slice-8's final stage rebuilt by make with the flow of commit c6042e1, whose threshold mend now renames nets before it extracts and weighs any swap on a launch clock path against the whole design) has passed its whole sign-off run: **SIGNOFF PASS** on `signoff/rae_slice.toml`, with slice-8's figures: setup +11.7 ps at SS, hold +1.7 ps at FF, clock-pin slew 54.3 ps at TT against 60, port registers within 24.4 ps of the mean, 0.38% static drop, DRC 0 and LVS, equivalence, RTL comparison, gatesim, bench, coverage and mutants passing; its figures stand in `runs/signoff.csv`. What closed it after slice-6 and slice-7: a gap in the RAM stacks (routing), setup and slew margins and the array suffix in synthesis (slack, electrical, RTL comparison), a clock buffer of its own for each RAM and a faster threshold for clock drivers over 55 ps (clock-pin slew), and, in the final stage, a hold mend by threshold swaps on the routed and extracted slice, run in a session of its own so that the routed wires stay as they are (hold).
 
-The top is not signed off. Its last whole run, top-14, is top-10's routed database carried through the ECO stage (`flow/scripts/top_eco.tcl`, run top-13: the threshold mend on the ECO's own extraction, a delay buffer ahead of early port registers, the core reset synchronizer's output register moved to a leaf near the mean, leaf buffers for clock pins over 50 ps of slew, slew, setup and hold repair, and a detailed route of the whole top from its guides) and the final stage with a new setup and slew mend by faster thresholds in place (`top_setup_vt.tcl`). Against top-10 it cleared setup in both modes (-45.5 ps to passing; +5.0 ps at WC in the final report), port skew (63.1 ps to within the 55.6 ps window) and most slew misses (456 pins at SS to 58). It stays open on three checks, each on a few pins: `slack` (hold -6.8 ps at FF on one endpoint, whose data path was all at its slowest threshold), `clocks` (one clock pin at 80.3 ps of slew at TT against 60, on a gated leaf net that the ECO's reroute lengthened) and `electrical` (58 pins over 320 ps at SS, worst 361.4 ps). Records: `runs/top-12.rst` to `runs/top-16.rst`. A detailed route over the kept wires of the other nets stopped on a pin without an access point twice (top-12, top-15), so each ECO round routes the whole top again, which moves every net: top-13's final report read setup 49 ps and hold 12 ps below the ECO's own figures. A second round with wider margins (`make top-eco-fix`, run top-16) was started on top-13's database and had not reached sign-off when this was written. Flat timing of the whole block (`make flat-timing`) and the other own checks on top-14 are in `runs/top-14.rst`. The scan chains of the final netlists flush: the slice's four chains (`make scan-flush-slice`) and the top's 21 chains (`make scan-flush-top`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
+The top is not signed off. Its last whole run, top-14, is top-10's routed database carried through the ECO stage (`flow/scripts/top_eco.tcl`, run top-13: the threshold mend on the ECO's own extraction, a delay buffer ahead of early port registers, the core reset synchronizer's output register moved to a leaf near the mean, leaf buffers for clock pins over 50 ps of slew, slew, setup and hold repair, and a detailed route of the whole top from its guides) and the final stage with a new setup and slew mend by faster thresholds in place (`top_setup_vt.tcl`). Against top-10 it cleared setup in both modes (-45.5 ps to passing; +5.0 ps at WC in the final report), port skew (63.1 ps to within the 55.6 ps window) and most slew misses (456 pins at SS to 58). It stays open on three checks, each on a few pins: `slack` (hold -6.8 ps at FF on one endpoint, whose data path was all at its slowest threshold), `clocks` (one clock pin at 80.3 ps of slew at TT against 60, on a gated leaf net that the ECO's reroute lengthened) and `electrical` (58 pins over 320 ps at SS, worst 361.4 ps). Records: `runs/top-12.rst` to `runs/top-16.rst`. A detailed route over the kept wires of the other nets stopped on a pin without an access point twice (top-12, top-15), so each ECO round routes the whole top again, which moves every net: top-13's final report read setup 49 ps and hold 12 ps below the ECO's own figures. A second round with wider margins (`make top-eco-fix`, run top-16, on top-13's database) took out the clock pin and the hold endpoint in its final report (setup +5.4 ps, hold 0.0 ps at BC, no clock pin over 55 ps at TC), but its 2,150 delay cells and 564 slew buffers left 139 pins over the slew limit (worst 580 ps); it has not been signed off. top-14's `levels` item failed too: the slice's sign-off folder was judged again within the top's run, after the open list had changed, and that check wants a run of the slice's own (top-10's had passed it). Flat timing of the whole block (`make flat-timing`) and the other own checks on top-14 are in `runs/top-14.rst`. The scan chains of the final netlists flush: the slice's four chains (`make scan-flush-slice`) and the top's 21 chains (`make scan-flush-top`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
 | core clock at SS with 5% OCV and uncertainty, slice | WNS 0 at sign-off | +11.7 ps in func, +8.90 ns in shift | run slice-8, sign-off (SIGNOFF PASS) |
 | hold at SS and FF, slice | WNS 0 at sign-off | +4.1 ps at SS, +7.7 ps at TT, +1.7 ps at FF | run slice-8, sign-off |
-| core clock at SS with 5% OCV and uncertainty, top | WNS 0 at sign-off | -45.5 ps setup in func (7 endpoints), shift met; hold -11.5 ps at SS, -28.6 ps at FF (28 endpoints), routed | run top-10, sign-off |
+| core clock at SS with 5% OCV and uncertainty, top | WNS 0 at sign-off | setup +5.0 ps in func, +7.6 ps in shift; hold +7.8 ps at SS, -6.8 ps at FF (1 endpoint), routed | run top-14, sign-off |
 | throughput at 4 lanes | 1,000 fragments per kcycle | 1,000 | sign-off bench of slice-8 |
 | RTL line and branch coverage | 90% | slice 100% lines and branches, top 100% lines and 99.7% branches | signoff coverage on both levels, bench of commit 1d02dc1 |
 | mutants caught, top draw | 85% of 30, 70% of 20 in control | 97%, 95% | signoff mutants on rae_top, bench of commit 1d02dc1 |
 | mutants caught, slice draw | 85% of 30, 70% of 20 in control | 93%, 95% | signoff mutants on rae_slice, bench of commit 1d02dc1 |
 | slice cells | 28,000 (estimate) | 65,610 after synthesis at 4 lanes; 82,653 placed with the tree and hold cells | run slice-8, sign-off |
 | in-order latency | 18 cycles | 18 (first sum at edge 14, last at 17) | doc/slice.rst, bench `pipeline` |
-| SLVT share | at most 28% of cells | slice 1.85%, top 0.51%, block 1.66%, on the final databases of slice-8 and top-10 (`make slvt-share`) | runs slice-8, top-10 |
+| SLVT share | at most 28% of cells | slice 1.85%, top 0.65%, block 1.68%, on the final databases of slice-9 and top-14 (`make slvt-share`) | runs slice-9, top-14 |
 | slice starting utilization | 46% | 46.3%: 16,162 um2 of cells and RAMs after synthesis over a 187.92 x 187.65 um core (46.5% in slice-6, before the array suffix); 56.2% routed | runs slice-6, slice-7, slice-8 |
 | top channels | at most 12 um | 10.4 um (flow/rae_top/config.mk) | run top-1 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.38% (2.7 mV); top 2.03% on VDD and 2.30% on VSS; together 2.41% and 2.65% against 3% (`make ir-split`, PASS) | runs slice-8, top-10, sign-off |
 | slice power | about 175 mW for the block | 44.1 mW a slice at 900 MHz on the bench's workload, 26.3 mW of it RAM (estimate: RAMs typical-only) | run slice-8, sign-off |
 | slice DRC and LVS | clean beyond a stock block's classes | DRC 0 (30,384 markers in 15 stock-block rules not judged, 76 of 380 windows); LVS pass | run slice-8, sign-off |
-| scan chains flush | every chain | slice's 4 chains on slice-8's final netlist (`make scan-flush-slice`); top's 21 chains on top-10's (`make scan-flush-top`) | runs slice-8, top-10 |
+| scan chains flush | every chain | slice's 4 chains on slice-8's final netlist (`make scan-flush-slice`); top's 21 chains on top-14's with slice-9's (`make scan-flush-top`, 323 s) | runs slice-8, top-14 |
 | no control output unknown after reset | none | none, both levels (`make reset-four-state`, Icarus) | commit 1d02dc1 |
 
 RTL freeze: declared at commit f5fc465, the last that changed `rtl/`. The runs called for no RTL change that the flow could not make: slice-8 closed with flow changes alone, including the in_tag line lookup that had missed by 34.4 ps in slice-6. The top's open items of top-10 are in its clock tree, slews and hold; the one that an RTL change might serve, the core reset's flat path into the slices (-102.3 ps), has not yet been worked at the flow's level. The RTL comparison's 1,638 registers of slice-6 came from synthesis naming the flip-flops of joined array words after the words; synthesis now renames every array first (commit 8da9954), and the check passes on a slice synthesized so. Slice outline at 46% starting utilization from that netlist: die 190.08 x 189.81 um (36,079 um2), core 187.92 x 187.65 um (35,263 um2). Top outline from it (3.5:1): die 859.248 x 248.67 um (213,670 um2), with four slices, two 10.4 um channels, a 75.6 um centre gap and a 56.7 um band (doc/floorplan.rst).
