@@ -82,3 +82,25 @@ compared rather than written), and the open list had changed since
 slice-9's own run. top-10's run, with slice-8's own run fresh, had passed
 it. A run of the slice on its own right before the top's is the remedy
 tried next (top-16).
+
+Own checks on top-14
+--------------------
+
+- ``make slvt-share`` on slice-9's and top-14's final databases: PASS, SLVT
+  1.85% of the slice's cells, 0.65% of the top's and 1.68% over the block
+  (limit 28%).
+- ``make scan-flush-top`` on top-14's final database with slice-9's: PASS,
+  21 chains flushed in 4,692 shifts (323 s).
+- ``make ir-split`` on slice-9's and top-14's sign-off: PASS, VDD 0.382% in
+  the slice and 1.460% at the top (1.842% together), VSS 0.352% and 1.121%
+  (1.473%), against 0.5%, 2.5% and 3.0%.
+- ``make flat-timing`` on the sign-off netlists and SPEF of slice-9 and
+  top-14 (385,381 cells, every loaded driver annotated): FAIL. Setup -62.7 ps
+  at SS in func, the spine's tags into the slices' line lookup
+  (``u_steer/east_tag[63]`` into ``u_slice3/u_ingress/entry_line_array[0][9]``;
+  -35.5 ps into ``u_slice0`` from ``u_steer/west_tag[69]``), where the top's
+  own sign-off, timing the slices by their views, read +5.0 ps; the slices'
+  input buffers there take 121 ps from the top's driver, wire included.
+  Shift +7.6 ps. Hold +0.7 ps at SS and -6.8 ps at FF (the endpoint of the
+  top's own sign-off). The core reset into the slices, -102.3 ps on top-10,
+  is no longer among the misses.

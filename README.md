@@ -16,7 +16,7 @@ The design is **not signed off**: the slice is, the top is not.
 
 The slice (run slice-9: slice-8's final stage rebuilt by make with the flow of commit c6042e1, whose threshold mend now renames nets before it extracts and weighs any swap on a launch clock path against the whole design) has passed its whole sign-off run: **SIGNOFF PASS** on `signoff/rae_slice.toml`, with slice-8's figures: setup +11.7 ps at SS, hold +1.7 ps at FF, clock-pin slew 54.3 ps at TT against 60, port registers within 24.4 ps of the mean, 0.38% static drop, DRC 0 and LVS, equivalence, RTL comparison, gatesim, bench, coverage and mutants passing; its figures stand in `runs/signoff.csv`. What closed it after slice-6 and slice-7: a gap in the RAM stacks (routing), setup and slew margins and the array suffix in synthesis (slack, electrical, RTL comparison), a clock buffer of its own for each RAM and a faster threshold for clock drivers over 55 ps (clock-pin slew), and, in the final stage, a hold mend by threshold swaps on the routed and extracted slice, run in a session of its own so that the routed wires stay as they are (hold).
 
-The top is not signed off. Its last whole run, top-14, is top-10's routed database carried through the ECO stage (`flow/scripts/top_eco.tcl`, run top-13: the threshold mend on the ECO's own extraction, a delay buffer ahead of early port registers, the core reset synchronizer's output register moved to a leaf near the mean, leaf buffers for clock pins over 50 ps of slew, slew, setup and hold repair, and a detailed route of the whole top from its guides) and the final stage with a new setup and slew mend by faster thresholds in place (`top_setup_vt.tcl`). Against top-10 it cleared setup in both modes (-45.5 ps to passing; +5.0 ps at WC in the final report), port skew (63.1 ps to within the 55.6 ps window) and most slew misses (456 pins at SS to 58). It stays open on three checks, each on a few pins: `slack` (hold -6.8 ps at FF on one endpoint, whose data path was all at its slowest threshold), `clocks` (one clock pin at 80.3 ps of slew at TT against 60, on a gated leaf net that the ECO's reroute lengthened) and `electrical` (58 pins over 320 ps at SS, worst 361.4 ps). Records: `runs/top-12.rst` to `runs/top-16.rst`. A detailed route over the kept wires of the other nets stopped on a pin without an access point twice (top-12, top-15), so each ECO round routes the whole top again, which moves every net: top-13's final report read setup 49 ps and hold 12 ps below the ECO's own figures. A second round with wider margins (`make top-eco-fix`, run top-16, on top-13's database) took out the clock pin and the hold endpoint in its final report (setup +5.4 ps, hold 0.0 ps at BC, no clock pin over 55 ps at TC), but its 2,150 delay cells and 564 slew buffers left 139 pins over the slew limit (worst 580 ps); it has not been signed off. top-14's `levels` item failed too: the slice's sign-off folder was judged again within the top's run, after the open list had changed, and that check wants a run of the slice's own (top-10's had passed it). Flat timing of the whole block (`make flat-timing`) and the other own checks on top-14 are in `runs/top-14.rst`. The scan chains of the final netlists flush: the slice's four chains (`make scan-flush-slice`) and the top's 21 chains (`make scan-flush-top`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
+The top is not signed off. Its last whole run, top-14, is top-10's routed database carried through the ECO stage (`flow/scripts/top_eco.tcl`, run top-13: the threshold mend on the ECO's own extraction, a delay buffer ahead of early port registers, the core reset synchronizer's output register moved to a leaf near the mean, leaf buffers for clock pins over 50 ps of slew, slew, setup and hold repair, and a detailed route of the whole top from its guides) and the final stage with a new setup and slew mend by faster thresholds in place (`top_setup_vt.tcl`). Against top-10 it cleared setup in both modes (-45.5 ps to passing; +5.0 ps at WC in the final report), port skew (63.1 ps to within the 55.6 ps window) and most slew misses (456 pins at SS to 58). It stays open on three checks, each on a few pins: `slack` (hold -6.8 ps at FF on one endpoint, whose data path was all at its slowest threshold), `clocks` (one clock pin at 80.3 ps of slew at TT against 60, on a gated leaf net that the ECO's reroute lengthened) and `electrical` (58 pins over 320 ps at SS, worst 361.4 ps). Records: `runs/top-12.rst` to `runs/top-16.rst`. A detailed route over the kept wires of the other nets stopped on a pin without an access point twice (top-12, top-15), so each ECO round routes the whole top again, which moves every net: top-13's final report read setup 49 ps and hold 12 ps below the ECO's own figures. A second round with wider margins (`make top-eco-fix`, run top-16, on top-13's database) took out the clock pin and the hold endpoint in its final report (setup +5.4 ps, hold 0.0 ps at BC, no clock pin over 55 ps at TC), but its 2,150 delay cells and 564 slew buffers left 139 pins over the slew limit (worst 580 ps); it has not been signed off. top-14's `levels` item failed too: the slice's sign-off folder was judged again within the top's run, after the open list had changed, and that check wants a run of the slice's own (top-10's had passed it). Flat timing of the whole block (`make flat-timing`, slice-9 and top-14) reads setup -62.7 ps at SS on the spine's tags into the slices' line lookup, where the top's sign-off by the slices' views read +5.0 ps, and hold -6.8 ps at FF; the core reset into the slices (-102.3 ps on top-10) no longer misses. The other own checks on top-14 pass (`runs/top-14.rst`). The scan chains of the final netlists flush: the slice's four chains (`make scan-flush-slice`) and the top's 21 chains (`make scan-flush-top`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
@@ -32,7 +32,7 @@ The top is not signed off. Its last whole run, top-14, is top-10's routed databa
 | SLVT share | at most 28% of cells | slice 1.85%, top 0.65%, block 1.68%, on the final databases of slice-9 and top-14 (`make slvt-share`) | runs slice-9, top-14 |
 | slice starting utilization | 46% | 46.3%: 16,162 um2 of cells and RAMs after synthesis over a 187.92 x 187.65 um core (46.5% in slice-6, before the array suffix); 56.2% routed | runs slice-6, slice-7, slice-8 |
 | top channels | at most 12 um | 10.4 um (flow/rae_top/config.mk) | run top-1 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.38% (2.7 mV); top 2.03% on VDD and 2.30% on VSS; together 2.41% and 2.65% against 3% (`make ir-split`, PASS) | runs slice-8, top-10, sign-off |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.38% (2.7 mV); top 1.46% on VDD and 1.12% on VSS; together 1.84% and 1.47% against 3% (`make ir-split`, PASS) | runs slice-9, top-14, sign-off |
 | slice power | about 175 mW for the block | 44.1 mW a slice at 900 MHz on the bench's workload, 26.3 mW of it RAM (estimate: RAMs typical-only) | run slice-8, sign-off |
 | slice DRC and LVS | clean beyond a stock block's classes | DRC 0 (30,384 markers in 15 stock-block rules not judged, 76 of 380 windows); LVS pass | run slice-8, sign-off |
 | scan chains flush | every chain | slice's 4 chains on slice-8's final netlist (`make scan-flush-slice`); top's 21 chains on top-14's with slice-9's (`make scan-flush-top`, 323 s) | runs slice-8, top-14 |
