@@ -16,7 +16,7 @@ The design is **not signed off**: the slice is, the top is not.
 
 The slice (run slice-9: slice-8's final stage rebuilt by make with the flow of commit c6042e1, whose threshold mend now renames nets before it extracts and weighs any swap on a launch clock path against the whole design) has passed its whole sign-off run: **SIGNOFF PASS** on `signoff/rae_slice.toml`, with slice-8's figures: setup +11.7 ps at SS, hold +1.7 ps at FF, clock-pin slew 54.3 ps at TT against 60, port registers within 24.4 ps of the mean, 0.38% static drop, DRC 0 and LVS, equivalence, RTL comparison, gatesim, bench, coverage and mutants passing; its figures stand in `runs/signoff.csv`. What closed it after slice-6 and slice-7: a gap in the RAM stacks (routing), setup and slew margins and the array suffix in synthesis (slack, electrical, RTL comparison), a clock buffer of its own for each RAM and a faster threshold for clock drivers over 55 ps (clock-pin slew), and, in the final stage, a hold mend by threshold swaps on the routed and extracted slice, run in a session of its own so that the routed wires stay as they are (hold).
 
-The top is not signed off. Its last whole run, top-14, is top-10's routed database carried through the ECO stage (`flow/scripts/top_eco.tcl`, run top-13: the threshold mend on the ECO's own extraction, a delay buffer ahead of early port registers, the core reset synchronizer's output register moved to a leaf near the mean, leaf buffers for clock pins over 50 ps of slew, slew, setup and hold repair, and a detailed route of the whole top from its guides) and the final stage with a new setup and slew mend by faster thresholds in place (`top_setup_vt.tcl`). Against top-10 it cleared setup in both modes (-45.5 ps to passing; +5.0 ps at WC in the final report), port skew (63.1 ps to within the 55.6 ps window) and most slew misses (456 pins at SS to 58). It stays open on three checks, each on a few pins: `slack` (hold -6.8 ps at FF on one endpoint, whose data path was all at its slowest threshold), `clocks` (one clock pin at 80.3 ps of slew at TT against 60, on a gated leaf net that the ECO's reroute lengthened) and `electrical` (58 pins over 320 ps at SS, worst 361.4 ps). Records: `runs/top-12.rst` to `runs/top-16.rst`. A detailed route over the kept wires of the other nets stopped on a pin without an access point twice (top-12, top-15), so each ECO round routes the whole top again, which moves every net: top-13's final report read setup 49 ps and hold 12 ps below the ECO's own figures. A second round with wider margins (`make top-eco-fix`, run top-16, on top-13's database) took out the clock pin and the hold endpoint in its final report (setup +5.4 ps, hold 0.0 ps at BC, no clock pin over 55 ps at TC), but its 2,150 delay cells and 564 slew buffers left 139 pins over the slew limit (worst 580 ps); it has not been signed off. top-14's `levels` item failed too: the slice's sign-off folder was judged again within the top's run, after the open list had changed, and that check wants a run of the slice's own (top-10's had passed it). Flat timing of the whole block (`make flat-timing`, slice-9 and top-14) reads setup -62.7 ps at SS on the spine's tags into the slices' line lookup, where the top's sign-off by the slices' views read +5.0 ps, and hold -6.8 ps at FF; the core reset into the slices (-102.3 ps on top-10) no longer misses. The other own checks on top-14 pass (`runs/top-14.rst`). The scan chains of the final netlists flush: the slice's four chains (`make scan-flush-slice`) and the top's 21 chains (`make scan-flush-top`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
+The top is not signed off. Its last whole run, top-14, is top-10's routed database carried through the ECO stage (`flow/scripts/top_eco.tcl`, run top-13: the threshold mend on the ECO's own extraction, a delay buffer ahead of early port registers, the core reset synchronizer's output register moved to a leaf near the mean, leaf buffers for clock pins over 50 ps of slew, slew, setup and hold repair, and a detailed route of the whole top from its guides) and the final stage with a new setup and slew mend by faster thresholds in place (`top_setup_vt.tcl`). Against top-10 it cleared setup in both modes (-45.5 ps to passing; +5.0 ps at WC in the final report), port skew (63.1 ps to within the 55.6 ps window) and most slew misses (456 pins at SS to 58). It stays open on three checks, each on a few pins: `slack` (hold -6.8 ps at FF on one endpoint, whose data path was all at its slowest threshold), `clocks` (one clock pin at 80.3 ps of slew at TT against 60, on a gated leaf net that the ECO's reroute lengthened) and `electrical` (58 pins over 320 ps at SS, worst 361.4 ps). Records: `runs/top-12.rst` to `runs/top-16.rst`. A detailed route over the kept wires of the other nets stopped on a pin without an access point twice (top-12, top-15), so each ECO round routes the whole top again, which moves every net: top-13's final report read setup 49 ps and hold 12 ps below the ECO's own figures. A second round with wider margins (`make top-eco-fix`, run top-16, on top-13's database) took out the clock pin and the hold endpoint in its final report (setup +5.4 ps, hold 0.0 ps at BC, no clock pin over 55 ps at TC), but its 2,150 delay cells and 564 slew buffers left 139 pins over the slew limit (worst 580 ps); it has not been signed off. top-14's `levels` item failed too ("no run of its own has judged this GDS"): the slice's sign-off folder was emptied and filled again 27 seconds into the top's run, a PASS on the same GDS, and the check wants a run of the slice's own; top-10's had passed it. Flat timing of the whole block (`make flat-timing`, slice-9 and top-14) reads setup -62.7 ps at SS on the spine's tags into the slices' line lookup, where the top's sign-off by the slices' views read +5.0 ps, and hold -6.8 ps at FF; the core reset into the slices (-102.3 ps on top-10) no longer misses. The other own checks on top-14 pass (`runs/top-14.rst`). The scan chains of the final netlists flush: the slice's four chains (`make scan-flush-slice`) and the top's 21 chains (`make scan-flush-top`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
@@ -38,7 +38,7 @@ The top is not signed off. Its last whole run, top-14, is top-10's routed databa
 | scan chains flush | every chain | slice's 4 chains on slice-8's final netlist (`make scan-flush-slice`); top's 21 chains on top-14's with slice-9's (`make scan-flush-top`, 323 s) | runs slice-8, top-14 |
 | no control output unknown after reset | none | none, both levels (`make reset-four-state`, Icarus) | commit 1d02dc1 |
 
-RTL freeze: declared at commit f5fc465, the last that changed `rtl/`. The runs called for no RTL change that the flow could not make: slice-8 closed with flow changes alone, including the in_tag line lookup that had missed by 34.4 ps in slice-6. The top's open items of top-10 are in its clock tree, slews and hold; the one that an RTL change might serve, the core reset's flat path into the slices (-102.3 ps), has not yet been worked at the flow's level. The RTL comparison's 1,638 registers of slice-6 came from synthesis naming the flip-flops of joined array words after the words; synthesis now renames every array first (commit 8da9954), and the check passes on a slice synthesized so. Slice outline at 46% starting utilization from that netlist: die 190.08 x 189.81 um (36,079 um2), core 187.92 x 187.65 um (35,263 um2). Top outline from it (3.5:1): die 859.248 x 248.67 um (213,670 um2), with four slices, two 10.4 um channels, a 75.6 um centre gap and a 56.7 um band (doc/floorplan.rst).
+RTL freeze: declared at commit f5fc465, the last that changed `rtl/`. The runs called for no RTL change that the flow could not make: slice-8 closed with flow changes alone, including the in_tag line lookup that had missed by 34.4 ps in slice-6. The top's open items of top-14 are a hold endpoint, a clock pin and slews, all in the layout; the core reset's flat path into the slices (-102.3 ps on top-10), which an RTL change might have served, was closed at the flow's level by clocking the synchronizer's output register near the mean (the ECO stage). Flat timing's remaining miss, the spine's tags into the slices' line lookup (-62.7 ps), is a gap between the slices' views and their layout that the top's own timing does not see. The RTL comparison's 1,638 registers of slice-6 came from synthesis naming the flip-flops of joined array words after the words; synthesis now renames every array first (commit 8da9954), and the check passes on a slice synthesized so. Slice outline at 46% starting utilization from that netlist: die 190.08 x 189.81 um (36,079 um2), core 187.92 x 187.65 um (35,263 um2). Top outline from it (3.5:1): die 859.248 x 248.67 um (213,670 um2), with four slices, two 10.4 um channels, a 75.6 um centre gap and a 56.7 um band (doc/floorplan.rst).
 
 `LANES` stays at 4, the least that the specification accepts: the slice synthesizes to 65,779 cells there, well above the 28,000 estimate, because its ingress queue and line table hold about 10,600 of its 17,700 flops.
 
