@@ -267,13 +267,13 @@ clocks. Figures marked sign-off come from the whole sign-off run.
    * - top-16
      - ``rae_top``
      - c778bf8 (flow, the ECO stage's second round on top-13's fill database), RTL f5fc465; slice-9's views
-     - routed, GDS; final report (not taken to sign-off)
-     - +5.4 in the final report, WC
+     - routed, GDS, whole sign-off (SIGNOFF FAIL: electrical open; record; slack and clocks on their open rows only)
+     - +5.4 sign-off, SS
      - 0
-     - 0.0 at BC in the final report
+     - +0.04 at FF, sign-off
      - none
-     - 0 router violations (eight passes)
-     - 5,692 new cells in the ECO
+     - 0 judged (sign-off, 430 windows)
+     - 60,439 placed, 73.5% (5,692 new cells in the ECO)
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``

@@ -60,4 +60,66 @@ Final stage
 
 So the wider margins took out top-14's clock pin and hold endpoint, and
 the 2,150 delay cells and 564 slew buffers brought more slew misses than
-they had mended. It was not taken to sign-off in this round.
+they had mended.
+
+Sign-off
+--------
+
+The slice's own whole run first (``signoff run signoff/rae_slice.toml -j
+6``: **SIGNOFF PASS**, 29 passed, its record compared), then the top's
+(``signoff run signoff/rae_top.toml -j 12 -D top_results=.../t16``, 47
+minutes): **SIGNOFF FAIL**, 26 passed; open: electrical; failed: slack and
+clocks only on the open list's rows for them, which nothing failed under any
+more, and record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+   * - setup, SS / TT / FF, func
+     - +5.4 / +158.4 / +225.2 ps (shift +6.0 ps at SS)
+     - 0
+   * - hold, SS / TT / FF
+     - +13.2 / +10.9 / +0.04 ps
+     - 0
+   * - port registers from the mean
+     - 44.6 ps
+     - 55.6 ps
+   * - clock-pin slew at TT
+     - 55.0 ps
+     - 60 ps
+   * - data slew over 320 ps
+     - 139 pins at SS (worst
+       ``u_merge/g_slice[3].g_buffer[2].g_quarter[3].stored_data[125]/D``,
+       580.4 ps), 129 at TT, 141 at FF
+     - none
+   * - capacitance
+     - 2 pins over (``u_seq_check/u_seq_table/hold24793/Y``, 30.8 fF against
+       23.04), two of the ECO's delay cells
+     - none
+   * - static drop
+     - 2.30% (16.1 mV)
+     - 2.5%
+   * - DRC
+     - 0 judged markers on 430 windows (283,885 in 18 stock-block rules,
+       not judged)
+     - 0
+   * - levels, LVS, routing, equivalence, RTL comparison, crossings,
+       gatesim, bench, coverage, mutants, power
+     - pass
+     -
+   * - record (against top-14's figures in ``runs/signoff.csv``)
+     - cell area 9,816.2 um2 against 9,192.6; power 218.3 mW against 41.1,
+       192.0 mW of it the RAMs' (15.5 mW on top-14)
+     - within 2%
+   * - placed cells, utilization
+     - 60,439, 73.5%
+     -
+
+``levels`` passed here, with the slice's own run just before; on top-14 it
+had failed with the slice's folder judged again inside the top's run. The
+RAMs' power estimate rose eightfold with the same bench and RAMs; what in
+the new netlist moved it was not looked into. The figures were not written
+to ``runs/signoff.csv`` (the run had no ``--record``).

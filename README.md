@@ -16,13 +16,13 @@ The design is **not signed off**: the slice is, the top is not.
 
 The slice (run slice-9: slice-8's final stage rebuilt by make with the flow of commit c6042e1, whose threshold mend now renames nets before it extracts and weighs any swap on a launch clock path against the whole design) has passed its whole sign-off run: **SIGNOFF PASS** on `signoff/rae_slice.toml`, with slice-8's figures: setup +11.7 ps at SS, hold +1.7 ps at FF, clock-pin slew 54.3 ps at TT against 60, port registers within 24.4 ps of the mean, 0.38% static drop, DRC 0 and LVS, equivalence, RTL comparison, gatesim, bench, coverage and mutants passing; its figures stand in `runs/signoff.csv`. What closed it after slice-6 and slice-7: a gap in the RAM stacks (routing), setup and slew margins and the array suffix in synthesis (slack, electrical, RTL comparison), a clock buffer of its own for each RAM and a faster threshold for clock drivers over 55 ps (clock-pin slew), and, in the final stage, a hold mend by threshold swaps on the routed and extracted slice, run in a session of its own so that the routed wires stay as they are (hold).
 
-The top is not signed off. Its last whole run, top-14, is top-10's routed database carried through the ECO stage (`flow/scripts/top_eco.tcl`, run top-13: the threshold mend on the ECO's own extraction, a delay buffer ahead of early port registers, the core reset synchronizer's output register moved to a leaf near the mean, leaf buffers for clock pins over 50 ps of slew, slew, setup and hold repair, and a detailed route of the whole top from its guides) and the final stage with a new setup and slew mend by faster thresholds in place (`top_setup_vt.tcl`). Against top-10 it cleared setup in both modes (-45.5 ps to passing; +5.0 ps at WC in the final report), port skew (63.1 ps to within the 55.6 ps window) and most slew misses (456 pins at SS to 58). It stays open on three checks, each on a few pins: `slack` (hold -6.8 ps at FF on one endpoint, whose data path was all at its slowest threshold), `clocks` (one clock pin at 80.3 ps of slew at TT against 60, on a gated leaf net that the ECO's reroute lengthened) and `electrical` (58 pins over 320 ps at SS, worst 361.4 ps). Records: `runs/top-12.rst` to `runs/top-16.rst`. A detailed route over the kept wires of the other nets stopped on a pin without an access point twice (top-12, top-15), so each ECO round routes the whole top again, which moves every net: top-13's final report read setup 49 ps and hold 12 ps below the ECO's own figures. A second round with wider margins (`make top-eco-fix`, run top-16, on top-13's database) took out the clock pin and the hold endpoint in its final report (setup +5.4 ps, hold 0.0 ps at BC, no clock pin over 55 ps at TC), but its 2,150 delay cells and 564 slew buffers left 139 pins over the slew limit (worst 580 ps); it has not been signed off. top-14's `levels` item failed too ("no run of its own has judged this GDS"): the slice's sign-off folder was emptied and filled again 27 seconds into the top's run, a PASS on the same GDS, and the check wants a run of the slice's own; top-10's had passed it. Flat timing of the whole block (`make flat-timing`, slice-9 and top-14) reads setup -62.7 ps at SS on the spine's tags into the slices' line lookup, where the top's sign-off by the slices' views read +5.0 ps, and hold -6.8 ps at FF; the core reset into the slices (-102.3 ps on top-10) no longer misses. The other own checks on top-14 pass (`runs/top-14.rst`). The scan chains of the final netlists flush: the slice's four chains (`make scan-flush-slice`) and the top's 21 chains (`make scan-flush-top`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
+The top is not signed off. Its last whole run, top-16, is top-10's routed database carried through two rounds of the ECO stage (`flow/scripts/top_eco.tcl`; `make top-eco`, run top-13, and `make top-eco-fix`, run top-16: the threshold mend on the ECO's own extraction, a delay buffer ahead of early port registers, the core reset synchronizer's output register moved to a leaf near the mean, leaf buffers for clock pins over the slew target, slew, setup and hold repair, and a detailed route of the whole top from its guides), each followed by the final stage with its hold mend and a new setup and slew mend by faster thresholds in place (`top_setup_vt.tcl`). Against top-10 its sign-off cleared `slack` (setup +5.4 ps at SS, hold +0.04 ps at FF, both modes) and `clocks` (clock-pin slew 55.0 ps at TT against 60, port registers within 44.6 ps of the mean against 55.6), with DRC 0 judged, LVS and `levels` passing. It stays open on `electrical`: 139 pins over 320 ps of slew at SS (worst 580.4 ps) and 2 delay cells over their capacitance limit, most of them behind the second round's 2,150 delay cells and 564 slew buffers, which were placed on placement estimates; after one round (top-14, whole sign-off) there were 58 slew pins (worst 361.4 ps), but one hold endpoint (-6.8 ps at FF) and one clock pin (80.3 ps) were open. Its `record` item fails against top-14's recorded figures (cell area +6.8%, and power 218.3 mW against 41.1, the RAMs' estimate having risen from 15.5 to 192.0 mW, not looked into); its `slack` and `clocks` items fail only on the open list's rows for them, since removed. Records: `runs/top-12.rst` to `runs/top-16.rst`. A detailed route over the kept wires of the other nets stopped on a pin without an access point twice (top-12, top-15), so each ECO round routes the whole top again, which moves every net: top-13's final report read setup 49 ps and hold 12 ps below the ECO's own figures. top-14's `levels` item had failed ("no run of its own has judged this GDS"): the slice's sign-off folder was emptied and filled again 27 seconds into the top's run; with the slice's own run just before, top-16's passed. Flat timing of the whole block (`make flat-timing`, slice-9 and top-14) reads setup -62.7 ps at SS on the spine's tags into the slices' line lookup, where the top's sign-off by the slices' views read +5.0 ps, and hold -6.8 ps at FF; the core reset into the slices (-102.3 ps on top-10) no longer misses. The other own checks on top-14 pass (`runs/top-14.rst`). The scan chains of the final netlists flush: the slice's four chains (`make scan-flush-slice`) and the top's 21 chains (`make scan-flush-top`). The RTL is frozen at commit f5fc465 (see below). Every open item stands in `signoff/pending` with its figure or reason.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
 | core clock at SS with 5% OCV and uncertainty, slice | WNS 0 at sign-off | +11.7 ps in func, +8.90 ns in shift | run slice-8, sign-off (SIGNOFF PASS) |
 | hold at SS and FF, slice | WNS 0 at sign-off | +4.1 ps at SS, +7.7 ps at TT, +1.7 ps at FF | run slice-8, sign-off |
-| core clock at SS with 5% OCV and uncertainty, top | WNS 0 at sign-off | setup +5.0 ps in func, +7.6 ps in shift; hold +7.8 ps at SS, -6.8 ps at FF (1 endpoint), routed | run top-14, sign-off |
+| core clock at SS with 5% OCV and uncertainty, top | WNS 0 at sign-off | setup +5.4 ps in func, +6.0 ps in shift; hold +13.2 ps at SS, +0.04 ps at FF; routed | run top-16, sign-off |
 | throughput at 4 lanes | 1,000 fragments per kcycle | 1,000 | sign-off bench of slice-8 |
 | RTL line and branch coverage | 90% | slice 100% lines and branches, top 100% lines and 99.7% branches | signoff coverage on both levels, bench of commit 1d02dc1 |
 | mutants caught, top draw | 85% of 30, 70% of 20 in control | 97%, 95% | signoff mutants on rae_top, bench of commit 1d02dc1 |
