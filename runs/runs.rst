@@ -278,7 +278,7 @@ clocks. Figures marked sign-off come from the whole sign-off run.
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``
 (slice-6, slice-7 and slice-8 routed, the flow's own routing images), ``top_cts.png`` (top-4 after its
-tree), ``top_route.png``, ``top9_route.png``, ``top10_route.png`` and ``top14_route.png`` (top-7, top-9, top-10 and top-14 routed, the flow's own routing images).
+tree), ``top_route.png``, ``top9_route.png``, ``top10_route.png``, ``top14_route.png`` and ``top16_route.png`` (top-7, top-9, top-10, top-14 and top-16 routed, the flow's own routing images).
 Records: ``slice-2.rst``, ``slice-6.rst``, ``slice-7.rst``, ``top-4.rst``,
 ``top-5.rst``, ``top-6.rst``, ``top-7.rst``, ``slice-8.rst``, ``top-8.rst``,
 ``top-ir-1.rst`` (grid variants over the table RAMs, on a placed top),

@@ -123,3 +123,20 @@ had failed with the slice's folder judged again inside the top's run. The
 RAMs' power estimate rose eightfold with the same bench and RAMs; what in
 the new netlist moved it was not looked into. The figures were not written
 to ``runs/signoff.csv`` (the run had no ``--record``).
+
+Own checks on top-16
+--------------------
+
+- ``make slvt-share`` on slice-9's and top-16's final databases: PASS, SLVT
+  1.85% of the slice's cells, 0.70% of the top's and 1.67% over the block.
+- ``make scan-flush-top`` on top-16's final database with slice-9's: PASS,
+  21 chains flushed in 4,692 shifts (415 s).
+- ``make ir-split`` on slice-9's and top-16's sign-off: PASS, VDD 0.382% in
+  the slice and 2.027% at the top (2.409% together), VSS 0.352% and 2.298%
+  (2.650%), against 0.5%, 2.5% and 3.0%.
+- ``make flat-timing`` on the sign-off netlists and SPEF of slice-9 and
+  top-16: FAIL. Setup -71.1 ps at SS in func, the spine's tags into the
+  slices' line lookup (``u_steer/east_tag[65]`` into
+  ``u_slice3/u_ingress/entry_hit[1]``; -27.9 ps into ``u_slice0``), where the
+  top's own sign-off read +5.4 ps; shift +6.0 ps; hold +11.2 ps at SS and
+  0.0 ps at FF.
