@@ -1,7 +1,7 @@
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-abstract slice-timing
 .PHONY: slice-cts slice-grt slice-route slice-final slice-gds slice-views slice-clocks
 .PHONY: slice-eco slice-eco-round
-.PHONY: slice-views-ci slice-views-ci-abstract ci-slice-place check-slice-place clean-slice
+.PHONY: slice-views-write slice-views-ci slice-views-ci-abstract ci-slice-place check-slice-place clean-slice
 
 # SLICE
 # ORFS reruns a stage only when its database inputs change. A stage whose own
@@ -92,13 +92,32 @@ slice-abstract: slice-place
 # Hand-off views of the routed slice: the LEF abstract and a Liberty model at
 # each corner, each written in a session of its own, since with several
 # corners loaded every model gets the slow clock-to-output.
+# The models' setup and hold constraints are scalars, computed at the input
+# transitions of the SDC that they are written from. The slow model, which
+# the top's setup is judged by, is written at the transitions that a routed
+# top drives the inputs with (SLICE_INPUT_SLEW, from top_slice_input_slew.tcl);
+# the typical and fast ones at none, which reads their hold short.
+# write_timing_model computes those constraints against the slice's latest
+# and earliest clock arrival; a session of its own for each corner
+# (slice_view_constraints.tcl) computes them from the inputs' paths, and
+# scripts/slice_view_patch.py puts them into the model, with each input's
+# transition as its max_transition, so that the top is held to it.
+SLICE_INPUT_SLEW = $(RAE_ROOT)/constraints/rae_slice_input_slew.sdc
 slice-views: slice-final
+	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk slice-views-write
+
+slice-views-write:
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_9_view.odb
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_9_view.spef
-	grep -v '^set_driving_cell' $(SLICE_RESULTS)/6_final.sdc > $(SLICE_RESULTS)/6_9_view.sdc
 	for corner in WC TC BC; do \
-	  $(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_9_view CORNERS=$$corner $(SLICE_VT) || exit 1; \
-	  test -s $(SLICE_RESULTS)/rae_slice_$$corner.lib || exit 1; \
+	  grep -v '^set_driving_cell' $(SLICE_RESULTS)/6_final.sdc > $(SLICE_RESULTS)/6_9_view.sdc && \
+	  if [ $$corner = WC ]; then cat $(SLICE_INPUT_SLEW) >> $(SLICE_RESULTS)/6_9_view.sdc; fi && \
+	  $(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_9_view CORNERS=$$corner $(SLICE_VT) && \
+	  test -s $(SLICE_RESULTS)/rae_slice_$$corner.lib && \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(RAE_ROOT)/flow/scripts/slice_view_constraints.tcl \
+	    RUN_LOG_NAME_STEM=6_9_view_constraints_$$corner CORNERS=$$corner $(SLICE_VT) && \
+	  python3 $(RAE_ROOT)/scripts/slice_view_patch.py $(SLICE_INPUT_SLEW) \
+	    $(SLICE_RESULTS)/rae_slice_$${corner}_constraints.tsv $(SLICE_RESULTS)/rae_slice_$$corner.lib || exit 1; \
 	done
 
 # Views of the slice from its CI placement, for the top's synthesis and early

@@ -1,6 +1,6 @@
 .PHONY: top-bumps top-synth top-floorplan top-global-place top-place top-timing check-top-place clean-top
 .PHONY: top-grid-drop top-cts top-grt top-route top-final top-gds top-slice-latency top-clean-route
-.PHONY: top-eco top-eco-round top-eco-fix top-eco-fix-round
+.PHONY: top-eco top-eco-round top-eco-fix top-eco-fix-round top-eco-rules top-eco-rules-round top-eco-setup top-slice-input-slew
 
 # TOP
 # ORFS reruns a stage only when its database inputs change. A stage whose own
@@ -127,6 +127,74 @@ top-eco-fix-round:
 	  cp $(TOP_FIX_RESULTS)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_final.sdc || exit 1; \
 	fi
 	$(TOP_FIX_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS)
+
+# A third round for the design rules only, on the second one's routed
+# database (top_eco_rules.tcl): nets near or over the slew or capacitance
+# limit on extracted parasitics are repaired, and only they are routed again,
+# over every other wire (top_eco_route.tcl). When that route stops on a pin
+# without an access point (DRT-1231), the pin's net loses its wire too and
+# the route starts again, up to TOP_RULES_ATTEMPTS times. The pins so found
+# (6_0_eco_access.txt) belong to the edited database and are dropped with it.
+TOP_RULES_SOURCE = $(TOP_FIX_RESULTS)
+# The slice's views that the top reads (flow/rae_top/config.mk).
+RAE_SLICE_VIEWS ?= $(SLICE_WORK)/results/asap7/rae_slice/base
+TOP_RULES_VARIANT = eco_rules
+TOP_RULES_RESULTS = $(TOP_WORK)/results/asap7/rae_top/$(TOP_RULES_VARIANT)
+TOP_RULES_LOGS = $(TOP_WORK)/logs/asap7/rae_top/$(TOP_RULES_VARIANT)
+TOP_RULES_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_RULES_VARIANT)
+TOP_RULES_ATTEMPTS = 8
+TOP_RULES_MARGINS =
+top-eco-rules: top-eco-fix
+	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-eco-rules-round
+
+top-eco-rules-round:
+	$(call rae_restart,$(TOP_RULES_RESULTS)/6_0_eco_edit.odb,$(TOP_SCRIPTS)/top_eco_rules.tcl $(TOP_SCRIPTS)/top_eco.tcl $(TOP_RULES_SOURCE)/6_1_fill.odb $(RAE_SLICE_VIEWS)/rae_slice_WC.lib)
+	if [ ! -f $(TOP_RULES_RESULTS)/6_0_eco_edit.odb ]; then \
+	  rm -f $(TOP_RULES_RESULTS)/6_1_fill.odb $(TOP_RULES_RESULTS)/6_0_eco_access.txt && \
+	  cp $(TOP_RULES_SOURCE)/6_1_fill.odb $(TOP_RULES_RESULTS)/6_0_eco_in.odb && \
+	  cp $(TOP_RULES_SOURCE)/6_1_fill.sdc $(TOP_RULES_RESULTS)/6_0_eco_in.sdc && \
+	  cp $(TOP_RULES_SOURCE)/1_2_yosys.v $(TOP_RULES_SOURCE)/1_2_yosys.sdc $(TOP_RULES_RESULTS)/ && \
+	  $(TOP_RULES_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_rules.tcl RUN_LOG_NAME_STEM=6_0_eco_rules \
+	    'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS) $(TOP_RULES_MARGINS) || exit 1; \
+	fi
+	$(call rae_restart,$(TOP_RULES_RESULTS)/6_1_fill.odb,$(TOP_SCRIPTS)/top_eco_route.tcl $(TOP_RULES_RESULTS)/6_0_eco_edit.odb)
+	if [ ! -f $(TOP_RULES_RESULTS)/6_1_fill.odb ]; then \
+	  for attempt in $$(seq 1 $(TOP_RULES_ATTEMPTS)); do \
+	    $(TOP_RULES_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt \
+	      'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS) && break; \
+	    pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	      $(TOP_RULES_LOGS)/6_0_eco_route_$$attempt.log | sort -u); \
+	    if [ -z "$$pins" ] || [ $$attempt = $(TOP_RULES_ATTEMPTS) ]; then exit 1; fi; \
+	    echo "route attempt $$attempt stopped on DRT-1231 at $$pins"; \
+	    echo "$$pins" >> $(TOP_RULES_RESULTS)/6_0_eco_access.txt; \
+	  done; \
+	  test -f $(TOP_RULES_RESULTS)/6_1_fill.odb || exit 1; \
+	  cp $(TOP_RULES_RESULTS)/6_1_fill.sdc $(TOP_RULES_RESULTS)/6_final.sdc || exit 1; \
+	fi
+	$(TOP_RULES_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS)
+
+# A fourth round, the same stage on the third one's routed database, for the
+# paths into the slices that the slices' views now read as their paths do
+# (flow/slice.mk, slice-views): u_slice3 is clocked four delay buffers later
+# (top_eco_rules.tcl, SLICE CLOCK OFFSETS), and every path under 10 ps of
+# setup is repaired. With those views on top-16's final database, setup into
+# u_slice3 read -82.2 ps at WC and hold into it +151.0 ps at BC; u_slice0
+# read -45.2 ps and +3.4 ps, so it keeps its clock.
+TOP_SETUP_VARIANT = eco_setup
+TOP_SETUP_MARGINS = RAE_ECO_SETUP_MARGIN=10 'RAE_ECO_SLICE_DELAYS=u_slice3 4'
+top-eco-setup: top-eco-rules
+	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-eco-rules-round TOP_RULES_SOURCE=$(TOP_RULES_RESULTS) \
+	  TOP_RULES_VARIANT=$(TOP_SETUP_VARIANT) "TOP_RULES_MARGINS=$(TOP_SETUP_MARGINS)"
+
+# The slice inputs' transitions for the slice's views
+# (constraints/rae_slice_input_slew.sdc, top_slice_input_slew.tcl), from the
+# final database of a routed top: TOP_SLEW_VARIANT, named TOP_SLEW_RUN in the
+# file. Run by hand after a top run, and committed.
+TOP_SLEW_VARIANT = eco_rules
+TOP_SLEW_RUN = $(TOP_SLEW_VARIANT)
+top-slice-input-slew:
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_SLEW_VARIANT) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_slice_input_slew.tcl \
+	  RUN_LOG_NAME_STEM=6_slice_input_slew 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS) RAE_TOP_RUN=$(TOP_SLEW_RUN)
 
 # Supply drop at the table RAMs on the global placement, for a grid variant
 # (TOP_GRID, by default the committed grid) against the floorplan's own.

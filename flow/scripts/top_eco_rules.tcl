@@ -1,0 +1,277 @@
+# DESIGN-RULE ECO ON THE ROUTED TOP
+# A third round on the routed and filled top (6_0_eco_in.odb, a copy of the
+# second round's fill database), for the slew and capacitance misses that a
+# round's own buffers left once routed. Sign-off of top-16 read 139 pins over
+# the 320 ps slew limit at SS (worst 580.4 ps) and 2 over their capacitance
+# limit, on 16 nets: 13 of them driven by repair buffers of the second round
+# that drive 12 merge-buffer registers over 94 to 114 um, the others by
+# delay cells on long nets. Every one of those nets has at least 86 ps of
+# hold slack and 167 ps of setup slack (final database of top-16 with its
+# parasitics).
+#
+# So this round touches only nets that the extracted parasitics put near or
+# over the limit, and keeps every other wire: a whole detailed route from the
+# guides moves each net by up to ~50 ps (top-13, top-16), which the last
+# round's hold margin at FF cannot take. The edits are made here; the
+# detailed route over the kept wires runs in a session of its own
+# (top_eco_route.tcl), so that it can be started again with the wires of
+# more nets taken off when it meets a pin without an access point.
+
+proc eco_margin {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+# Nets with a pin within this share of the slew limit at any corner are
+# repaired; the repair aims this much further under it, since the new nets
+# are judged on placement estimates, which read the second round's repair
+# nets at about half of their routed slew.
+set select_margin [eco_margin RAE_ECO_SELECT_MARGIN 20]
+set slew_margin [eco_margin RAE_ECO_SLEW_MARGIN 50]
+set cap_margin [eco_margin RAE_ECO_CAP_MARGIN 20]
+# With a setup margin (ps), the data nets of every path under it at any
+# corner are repaired for setup too; none by default.
+set setup_margin [eco_margin RAE_ECO_SETUP_MARGIN ""]
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_in.odb 6_0_eco_in.sdc
+source $::env(RAE_SCRIPTS)/unique_names.tcl
+
+# EXTRACTION
+# In a session of its own, by the ECO stage's script, which extracts the same
+# database (6_0_eco_in.odb) and writes 6_0_eco.spef when RAE_ECO_EXTRACT is
+# set: an extraction reorders the routed wires of the database it runs in.
+set spef $::env(RESULTS_DIR)/6_0_eco.spef
+file delete -force $spef
+set ::env(RAE_ECO_EXTRACT) 1
+exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  $::env(RAE_SCRIPTS)/top_eco.tcl >@ stdout 2>@ stderr
+unset ::env(RAE_ECO_EXTRACT)
+if {![file exists $spef]} {
+  utl::error FLW 1001 "the extraction session wrote no parasitics"
+}
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set_propagated_clock [all_clocks]
+source $::env(RAE_SCRIPTS)/top_pre_grt.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# The design's slew limit, from its constraints.
+set limit ""
+set handle [open $::env(RESULTS_DIR)/6_0_eco_in.sdc]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> value]} {
+    set limit $value
+  }
+}
+close $handle
+if {$limit eq ""} {
+  utl::error FLW 1002 "no set_max_transition on the design in 6_0_eco_in.sdc"
+}
+
+proc violators {kind} {
+  sta::redirect_string_begin
+  report_check_types -$kind -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+proc eco_rules_report {when} {
+  utl::info FLW 1003 "$when: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
+}
+eco_rules_report "as read"
+
+# The database as it was, to tell new, resized and moved cells afterwards.
+set masters {}
+set locations {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# SLICE CLOCK OFFSETS
+# RAE_ECO_SLICE_DELAYS lists slices and a number of BUFx4 delay buffers for
+# each, put ahead of the trunk buffer that drives the slice's clock pin, so
+# that the slice's registers are clocked later than the top's: each adds
+# about 26 ps at WC and 13 ps at BC (top-16). That moves setup slack from
+# the slice's outputs to its inputs, and hold slack from its inputs to its
+# outputs. None by default.
+set slice_delays [eco_margin RAE_ECO_SLICE_DELAYS ""]
+foreach {slice count} $slice_delays {
+  set pin [get_pins $slice/clk]
+  set trunk [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $trunk] != 1} {
+    utl::error FLW 1017 "the clock net of $slice has [llength $trunk] drivers"
+  }
+  set trunk_cell [get_cells -of_objects $trunk]
+  set trunk_input [get_pins -of_objects $trunk_cell -filter "direction == input"]
+  set box [[sta::sta_to_db_inst $trunk_cell] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -net [get_full_name [get_nets -of_objects $trunk_input]] -load_pins $trunk_input \
+      -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name eco_slice_delay -net_name eco_slice_delay
+  }
+  utl::info FLW 1018 "$count delay buffers ahead of [get_full_name $trunk_cell], which clocks $slice"
+}
+
+# PARASITICS
+# Placement estimates, so that the nets that the ECO creates or changes get
+# one; the extracted parasitics then replace them on every other net. Any
+# clock edit above is made first: with the estimates set up, insert_buffer
+# stopped on EST-0104 in the ECO stage (top-16).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# SELECTION
+# The limit is lowered by the selection margin while the violators are read.
+set_max_transition [expr {$limit * (1.0 - $select_margin / 100.0)}] [current_design]
+set selected {}
+foreach kind {max_slew max_capacitance} {
+  foreach name [violators $kind] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 1004 "violator $name is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set selected [get_full_name $net] 1
+    }
+  }
+}
+set_max_transition $limit [current_design]
+utl::info FLW 1005 [format "%d nets with a pin over %.0f ps of slew or over its capacitance limit" \
+  [dict size $selected] [expr {$limit * (1.0 - $select_margin / 100.0)}]]
+
+# The data nets of the paths under the setup margin: the nets that the
+# outputs on each path drive, clock nets aside.
+proc worst_setup {} {
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+  return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+if {$setup_margin ne ""} {
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -sort_by_slack -slack_max $setup_margin]
+  set setup_nets {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set name [get_full_name $net]
+      set db_net [[ord::get_db_block] findNet $name]
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+        continue
+      }
+      dict set setup_nets $name 1
+    }
+  }
+  foreach name [dict keys $setup_nets] {
+    dict set selected $name 1
+  }
+  utl::info FLW 1015 [format "%d endpoints under %s ps of setup (worst %.1f ps); %d data nets on their paths" \
+    [llength $paths] $setup_margin [worst_setup] [dict size $setup_nets]]
+}
+
+# REPAIR
+# Every other net is held (dont_touch) while the design rules and setup are
+# repaired, then released.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && ![dict exists $selected [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+if {$setup_margin ne ""} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -verbose
+  utl::info FLW 1016 [format "after the setup repair: worst setup %.1f ps" [worst_setup]]
+}
+foreach net $held {
+  $net setDoNotTouch 0
+}
+eco_rules_report "after the repair, new nets on placement estimates"
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  utl::info FLW 1006 [format "after the repair, %s: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+
+# LEGALISATION
+# Unchanged cells are locked, so that only the new and resized ones move.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# The wires of every net on a new, resized or moved cell are taken off; the
+# route session reads their names too.
+set touched {}
+set new_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr new_cells
+  } elseif {[dict get $masters $name] eq [[$inst getMaster] getName]
+            && [dict get $locations $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set unwired 0
+set handle [open $::env(RESULTS_DIR)/6_0_eco_unwire.txt w]
+dict for {name net} $touched {
+  puts $handle $name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+close $handle
+utl::info FLW 1007 "$new_cells new cells; [dict size $touched] nets touched, $unwired of them unwired"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_rules.rpt
+
+write_db $::env(RESULTS_DIR)/6_0_eco_edit.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_edit.sdc
