@@ -373,6 +373,65 @@ gives clock pins over 50 ps of slew at TC leaf buffers of their own; repairs
 slew, setup and hold; and routes the top again in detail from its guides.
 The final stage then runs on its database.
 
+Each such reroute of the whole top moved nets by up to about 50 ps, so the
+later rounds (``top_eco_rules.tcl``, ``make top-eco-rules`` and ``make
+top-eco-setup``) change only the nets that need it and keep every other
+wire. Nets with a pin over 80% of its slew limit or over its capacitance
+limit on the round's own extraction are repaired to 50% under the limit
+(the second round's repair buffers, sized on placement estimates, had read
+580 ps on top-16's extraction against the estimates' 256 ps target); with a
+setup or hold margin, the data nets of every path under it are repaired
+too; and every other net is held (``dont_touch``) meanwhile. The detailed
+route over the kept wires runs in a session of its own
+(``top_eco_route.tcl``). It stopped on ``DRT-1231`` (a pin without an access
+point) on merge-buffer register pins of nets that it had not touched, as the
+first ECO had; such a pin's net then loses its wire and the route starts
+again. The scan-enable nets lose theirs from the start, as two of the
+earlier stops were on scan-enable pins.
+
+The fourth round also clocks ``u_slice3`` four ``BUFx4`` later, ahead of its
+trunk buffer: with the slices' views as now written (below), setup into
+``u_slice3`` read -82.2 ps at WC on top-16's final database while hold into
+it read +151.0 ps at BC, and each buffer moves about 26 ps at WC and 13 ps
+at BC from the slice's inputs to its outputs, whose setup had 341.8 ps to
+spare. ``u_slice0`` read -45.2 ps of setup and +3.4 ps of hold, so it keeps
+its clock and gets its inputs' paths repaired instead.
+
+Slice views
+~~~~~~~~~~~
+
+The top is timed through the slice's Liberty models, whose setup and hold
+constraints at each input are scalars. OpenSTA's ``write_timing_model``
+computes them against the slice's latest (setup) and earliest (hold) clock
+arrival, its maximum and minimum clock tree paths (376.8 and 296.5 ps at WC
+for slice-9), rather than against the registers that the input's paths
+reach, and at the input transition of the SDC that it reads, which has
+none. For ``in_tag[65]`` it gave 265.2 ps of setup at WC; the path into
+``u_ingress/entry_hit[1]``, clocked at 310.6 ps, needs 350.3 ps at the
+245 ps transition that top-16 drives it with. Flat timing of top-16 with
+slice-9 read -71.1 ps there, where the top's own timing through the model
+read +5.9 ps.
+
+The views are therefore written in three steps for each corner, each a
+session of its own (``flow/slice.mk``, ``slice-views``): the model from the
+routed slice, at WC with each input's transition as a routed top drives it
+(``constraints/rae_slice_input_slew.sdc``: the worst over the four instances
+on top-16's final database, plus 10% and 5 ps, written by ``make
+top-slice-input-slew``); each input's setup and hold from its own paths,
+with an input delay of 0 at the clock edge and no clock uncertainty
+(``slice_view_constraints.tcl``); and ``scripts/slice_view_patch.py``, which
+puts those values into the model where they are larger and gives each input
+its transition from the same file as its ``max_transition``, so that the
+top is held to what the slow view assumes. On slice-9 every one of the
+2,416 input constraints rose, by +19.8 to +47.3 ps at WC, +14.6 to +34.2 ps
+at TC and +12.0 to +28.2 ps at BC. ``scan_en`` and ``test_mode`` keep the
+model's values: they are under a multicycle path in the slice's
+constraints, which the model leaves out and the top applies itself.
+``slice_view_patch.py`` was seen to fail on a budget line that it does not
+read, on a pin without a row of constraints, on a library in ns, on a model
+that it had patched already, and on a constraint in the model for which the
+paths found none.
+
 Checks
 ------
 

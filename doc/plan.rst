@@ -202,7 +202,10 @@ Clocking
 - Slice timing views are written one corner per session from an SDC without
   ``set_driving_cell``, because the clock port's driving cell otherwise adds
   about 25 ps to every arc and hides hold misses at the slice boundary. The
-  slice keeps about 6 ps of hold margin at its ports for flat timing.
+  slice keeps about 6 ps of hold margin at its ports for flat timing. Each
+  input's setup and hold in the views come from its own paths, the slow
+  view's at the transition that the top drives it with, which each view
+  gives as the input's ``max_transition`` (floorplan notes, Slice views).
 - Clock gates are ``rae_clock_gate``, an ICG whose test enable is
   ``scan_en``, so every gated register shifts in mode ``shift``.
 - ``apb_pclk`` clocks only ``rae_apb``, the APB side of the register

@@ -176,12 +176,12 @@ top-eco-rules-round:
 # A fourth round, the same stage on the third one's routed database, for the
 # paths into the slices that the slices' views now read as their paths do
 # (flow/slice.mk, slice-views): u_slice3 is clocked four delay buffers later
-# (top_eco_rules.tcl, SLICE CLOCK OFFSETS), and every path under 10 ps of
-# setup is repaired. With those views on top-16's final database, setup into
+# (top_eco_rules.tcl, SLICE CLOCK OFFSETS), every path under 10 ps of setup
+# is repaired, and then every path under 5 ps of hold. With those views on top-16's final database, setup into
 # u_slice3 read -82.2 ps at WC and hold into it +151.0 ps at BC; u_slice0
 # read -45.2 ps and +3.4 ps, so it keeps its clock.
 TOP_SETUP_VARIANT = eco_setup
-TOP_SETUP_MARGINS = RAE_ECO_SETUP_MARGIN=10 'RAE_ECO_SLICE_DELAYS=u_slice3 4'
+TOP_SETUP_MARGINS = RAE_ECO_SETUP_MARGIN=10 RAE_ECO_HOLD_MARGIN=5 'RAE_ECO_SLICE_DELAYS=u_slice3 4'
 top-eco-setup: top-eco-rules
 	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-eco-rules-round TOP_RULES_SOURCE=$(TOP_RULES_RESULTS) \
 	  TOP_RULES_VARIANT=$(TOP_SETUP_VARIANT) "TOP_RULES_MARGINS=$(TOP_SETUP_MARGINS)"

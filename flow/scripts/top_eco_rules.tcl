@@ -33,6 +33,12 @@ set cap_margin [eco_margin RAE_ECO_CAP_MARGIN 20]
 # With a setup margin (ps), the data nets of every path under it at any
 # corner are repaired for setup too; none by default.
 set setup_margin [eco_margin RAE_ECO_SETUP_MARGIN ""]
+# With a hold margin (ps), likewise for hold, after the setup repair. The
+# design-rule repair resizes delay cells that drive long nets (top-17 took
+# u_seq_check/u_seq_table/hold24151 from a delay cell to a BUFx2), which the
+# final stage's threshold mend could not make up for at the sequence
+# table's RAM inputs (hold -18.1 ps at BC on two endpoints).
+set hold_margin [eco_margin RAE_ECO_HOLD_MARGIN ""]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
@@ -161,16 +167,16 @@ set_max_transition $limit [current_design]
 utl::info FLW 1005 [format "%d nets with a pin over %.0f ps of slew or over its capacitance limit" \
   [dict size $selected] [expr {$limit * (1.0 - $select_margin / 100.0)}]]
 
-# The data nets of the paths under the setup margin: the nets that the
-# outputs on each path drive, clock nets aside.
-proc worst_setup {} {
-  set path [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+# The data nets of the paths under the setup or hold margin: the nets that
+# the outputs on each path drive, clock nets aside.
+proc worst_slack {kind} {
+  set path [lindex [find_timing_paths -path_delay $kind -sort_by_slack] 0]
   return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
 }
-if {$setup_margin ne ""} {
-  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -sort_by_slack -slack_max $setup_margin]
-  set setup_nets {}
+proc path_nets {kind margin} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 \
+    -sort_by_slack -slack_max $margin]
+  set nets {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -186,14 +192,19 @@ if {$setup_margin ne ""} {
       if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
         continue
       }
-      dict set setup_nets $name 1
+      dict set nets $name 1
     }
   }
-  foreach name [dict keys $setup_nets] {
-    dict set selected $name 1
+  utl::info FLW 1015 [format "%d endpoints under %s ps of %s slack (worst %.1f ps); %d data nets on their paths" \
+    [llength $paths] $margin [expr {$kind eq "max" ? "setup" : "hold"}] [worst_slack $kind] [dict size $nets]]
+  return [dict keys $nets]
+}
+foreach {kind margin} [list max $setup_margin min $hold_margin] {
+  if {$margin ne ""} {
+    foreach name [path_nets $kind $margin] {
+      dict set selected $name 1
+    }
   }
-  utl::info FLW 1015 [format "%d endpoints under %s ps of setup (worst %.1f ps); %d data nets on their paths" \
-    [llength $paths] $setup_margin [worst_setup] [dict size $setup_nets]]
 }
 
 # REPAIR
@@ -209,7 +220,12 @@ foreach net [[ord::get_db_block] getNets] {
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 if {$setup_margin ne ""} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -verbose
-  utl::info FLW 1016 [format "after the setup repair: worst setup %.1f ps" [worst_setup]]
+  utl::info FLW 1016 [format "after the setup repair: worst setup %.1f ps" [worst_slack max]]
+}
+if {$hold_margin ne ""} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  utl::info FLW 1019 [format "after the hold repair: worst hold %.1f ps, worst setup %.1f ps" \
+    [worst_slack min] [worst_slack max]]
 }
 foreach net $held {
   $net setDoNotTouch 0
