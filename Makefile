@@ -58,17 +58,17 @@ early-top:
 # run must exist before the top's, whose check 'levels' reads it. Only
 # SIGNOFF PASS counts: an open or partial verdict fails this target too.
 SIGNOFF_THREADS ?= 8
-# The top is signed off after its four ECO rounds on the routed database
-# (top-eco, top-eco-fix, top-eco-rules and top-eco-setup in flow/top.mk),
-# whose results stand in variants of their own.
-TOP_SIGNED = $(BUILD)/flow/rae_top/results/asap7/rae_top/eco_setup
+# The top is signed off after its six ECO rounds on the routed database
+# (top-eco, top-eco-fix, top-eco-rules, top-eco-setup, top-eco-close and
+# top-eco-wires in flow/top.mk), whose results stand in variants of their own.
+TOP_SIGNED = $(BUILD)/flow/rae_top/results/asap7/rae_top/eco_wires
 SIGNOFF_PASSED = tee $(BUILD)/$(1).log | tail -n 1 | grep -q '^SIGNOFF PASS'
 
 signoff:
 	status=0; \
 	$(MAKE) -f flow/flow.mk slice-gds slice-views RAE_THREADS=$(SIGNOFF_THREADS) || status=1; \
 	signoff run signoff/rae_slice.toml -j $(SIGNOFF_THREADS) 2>&1 | $(call SIGNOFF_PASSED,signoff_rae_slice) || status=1; \
-	$(MAKE) -f flow/flow.mk top-eco-setup RAE_THREADS=$(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) -f flow/flow.mk top-eco-wires RAE_THREADS=$(SIGNOFF_THREADS) || status=1; \
 	signoff run signoff/rae_top.toml -j $(SIGNOFF_THREADS) -D top_results=$(TOP_SIGNED) 2>&1 | \
 	  $(call SIGNOFF_PASSED,signoff_rae_top) || status=1; \
 	for check in scan-flush reset-four-state slvt-share ir-split flat-timing; do \

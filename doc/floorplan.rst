@@ -387,7 +387,15 @@ route over the kept wires runs in a session of its own
 point) on merge-buffer register pins of nets that it had not touched, as the
 first ECO had; such a pin's net then loses its wire and the route starts
 again. The scan-enable nets lose theirs from the start, as two of the
-earlier stops were on scan-enable pins.
+earlier stops were on scan-enable pins. Each round starts from the previous
+round's fill database and first makes again the threshold swaps of the
+previous final stage, so that it reads the previous final report's timing
+(without them, top-18's session read -66.0 ps of setup that top-17's final
+stage had already mended). A pin over the slew limit that is the only load
+of its net gets a ``BUFx6f`` halfway along before the repairs:
+``repair_design`` sizes its buffering on placement estimates of the wire
+and left an ICG enable, 88 um from its ``BUFx5``, at 403.6 ps through three
+rounds.
 
 The fourth round also clocks ``u_slice3`` four ``BUFx4`` later, ahead of its
 trunk buffer: with the slices' views as now written (below), setup into

@@ -1,6 +1,6 @@
 .PHONY: top-bumps top-synth top-floorplan top-global-place top-place top-timing check-top-place clean-top
 .PHONY: top-grid-drop top-cts top-grt top-route top-final top-gds top-slice-latency top-clean-route
-.PHONY: top-eco top-eco-round top-eco-fix top-eco-fix-round top-eco-rules top-eco-rules-round top-eco-setup top-slice-input-slew
+.PHONY: top-eco top-eco-round top-eco-fix top-eco-fix-round top-eco-rules top-eco-rules-round top-eco-setup top-eco-close top-eco-wires top-slice-input-slew
 
 # TOP
 # ORFS reruns a stage only when its database inputs change. A stage whose own
@@ -154,6 +154,8 @@ top-eco-rules-round:
 	  cp $(TOP_RULES_SOURCE)/6_1_fill.odb $(TOP_RULES_RESULTS)/6_0_eco_in.odb && \
 	  cp $(TOP_RULES_SOURCE)/6_1_fill.sdc $(TOP_RULES_RESULTS)/6_0_eco_in.sdc && \
 	  cp $(TOP_RULES_SOURCE)/1_2_yosys.v $(TOP_RULES_SOURCE)/1_2_yosys.sdc $(TOP_RULES_RESULTS)/ && \
+	  cat /dev/null $(wildcard $(TOP_RULES_SOURCE)/6_0_vt_swaps.txt $(TOP_RULES_SOURCE)/6_0_setup_swaps.txt) \
+	    > $(TOP_RULES_RESULTS)/6_0_eco_in_swaps.txt && \
 	  $(TOP_RULES_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_rules.tcl RUN_LOG_NAME_STEM=6_0_eco_rules \
 	    'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS) $(TOP_RULES_MARGINS) || exit 1; \
 	fi
@@ -181,10 +183,34 @@ top-eco-rules-round:
 # u_slice3 read -82.2 ps at WC and hold into it +151.0 ps at BC; u_slice0
 # read -45.2 ps and +3.4 ps, so it keeps its clock.
 TOP_SETUP_VARIANT = eco_setup
-TOP_SETUP_MARGINS = RAE_ECO_SETUP_MARGIN=10 RAE_ECO_HOLD_MARGIN=5 'RAE_ECO_SLICE_DELAYS=u_slice3 4'
+TOP_SETUP_MARGINS = RAE_ECO_SETUP_MARGIN=10 RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SLICE_DELAYS=u_slice3:4
 top-eco-setup: top-eco-rules
 	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-eco-rules-round TOP_RULES_SOURCE=$(TOP_RULES_RESULTS) \
 	  TOP_RULES_VARIANT=$(TOP_SETUP_VARIANT) "TOP_RULES_MARGINS=$(TOP_SETUP_MARGINS)"
+
+# A fifth round on the fourth one's routed database, after that round's
+# final stage had left four paths into u_slice0 at -21.3 ps of setup at WC
+# (top-18): every path under 25 ps of setup, then every path under 5 ps of
+# hold. The rounds start from the previous round's final swaps
+# (6_0_eco_in_swaps.txt).
+TOP_CLOSE_VARIANT = eco_close
+TOP_CLOSE_MARGINS = RAE_ECO_SETUP_MARGIN=25 RAE_ECO_HOLD_MARGIN=5
+top-eco-close: top-eco-setup
+	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-eco-rules-round \
+	  TOP_RULES_SOURCE=$(TOP_WORK)/results/asap7/rae_top/$(TOP_SETUP_VARIANT) \
+	  TOP_RULES_VARIANT=$(TOP_CLOSE_VARIANT) "TOP_RULES_MARGINS=$(TOP_CLOSE_MARGINS)"
+
+# A sixth round on the fifth one's routed database for the one pin that
+# repair_design had left over the slew limit since the third round (an ICG
+# enable 88 um from its driver, 403.6 ps at top-19's end): design rules at
+# the limit itself, the long two-pin nets' buffers (top_eco_rules.tcl), and
+# hold to 5 ps.
+TOP_WIRES_VARIANT = eco_wires
+TOP_WIRES_MARGINS = RAE_ECO_SELECT_MARGIN=0 RAE_ECO_HOLD_MARGIN=5
+top-eco-wires: top-eco-close
+	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-eco-rules-round \
+	  TOP_RULES_SOURCE=$(TOP_WORK)/results/asap7/rae_top/$(TOP_CLOSE_VARIANT) \
+	  TOP_RULES_VARIANT=$(TOP_WIRES_VARIANT) "TOP_RULES_MARGINS=$(TOP_WIRES_MARGINS)"
 
 # The slice inputs' transitions for the slice's views
 # (constraints/rae_slice_input_slew.sdc, top_slice_input_slew.tcl), from the

@@ -274,6 +274,36 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      - none
      - 0 judged (sign-off, 430 windows)
      - 60,439 placed, 73.5% (5,692 new cells in the ECO)
+   * - top-17
+     - ``rae_top``
+     - 310f742 (flow, the design-rule round over kept wires on top-16's fill database), RTL f5fc465; slice-9's views
+     - routed, GDS, final report (not signed off)
+     - +5.2 final report, WC
+     - 0
+     - -18.1 at BC, final report (2 endpoints)
+     - none
+     - 0 router violations (seven passes)
+     - 115 new cells in the ECO
+   * - top-18
+     - ``rae_top``
+     - b950a08 (flow, the fourth round on top-17's fill database: u_slice3 clocked four BUFx4 later, setup to 10 ps, hold to 5 ps), RTL f5fc465; the slice's rewritten views
+     - routed, GDS, final report (not signed off)
+     - -21.35 final report, WC (4 endpoints into u_slice0)
+     -
+     - +5.7 at BC, final report
+     - none
+     - 0 router violations (seven passes)
+     - 121 new cells in the ECO
+   * - top-19
+     - ``rae_top``
+     - the fifth round on top-18's fill database with its final swaps (setup to 25 ps, hold to 5 ps), RTL f5fc465; the slice's rewritten views
+     - routed, GDS, final report (not signed off)
+     - +1.5 final report, WC
+     - 0
+     - +5.5 at BC, final report
+     - none
+     - 0 router violations (seven passes)
+     - 18 new cells in the ECO
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``
@@ -284,5 +314,5 @@ Records: ``slice-2.rst``, ``slice-6.rst``, ``slice-7.rst``, ``top-4.rst``,
 ``top-ir-1.rst`` (grid variants over the table RAMs, on a placed top),
 ``top-9.rst`` (with the trials made on its databases), ``top-10.rst``
 (with the trial top-11), ``slice-8.rst`` (with slice-9), ``top-12.rst``,
-``top-13.rst``, ``top-14.rst`` (with its own checks), ``top-15.rst`` and
-``top-16.rst``.
+``top-13.rst``, ``top-14.rst`` (with its own checks), ``top-15.rst``,
+``top-16.rst``, ``top-17.rst``, ``top-18.rst`` and ``top-19.rst``.

@@ -58,6 +58,37 @@ if {![file exists $spef]} {
   utl::error FLW 1001 "the extraction session wrote no parasitics"
 }
 
+# THE PREVIOUS FINAL STAGE'S SWAPS
+# The round starts from the previous round's fill database, which lacks the
+# threshold swaps that the previous final stage made (its hold, setup and
+# slew mends, 6_0_vt_swaps.txt and 6_0_setup_swaps.txt, copied here as
+# 6_0_eco_in_swaps.txt when the previous round had a final stage). They are
+# made again first, so that the round sees the timing of the previous final
+# report: without them, top-18's session read setup -66.0 ps at WC, which
+# the final stage had mended by swaps, and its repair spent itself there.
+# A swap keeps a cell's layout and its nets' extracted parasitics.
+set swaps_file $::env(RESULTS_DIR)/6_0_eco_in_swaps.txt
+if {[file exists $swaps_file]} {
+  set block [ord::get_db_block]
+  set count 0
+  set handle [open $swaps_file]
+  while {[gets $handle line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name master
+    set inst [$block findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL"} {
+      utl::error FLW 1024 "unknown swap of the previous final stage: $line"
+    }
+    $inst swapMaster $cell
+    incr count
+  }
+  close $handle
+  utl::info FLW 1025 "$count threshold swaps of the previous final stage made again"
+}
+
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -109,13 +140,21 @@ remove_fillers
 global_route -start_incremental
 
 # SLICE CLOCK OFFSETS
-# RAE_ECO_SLICE_DELAYS lists slices and a number of BUFx4 delay buffers for
-# each, put ahead of the trunk buffer that drives the slice's clock pin, so
+# RAE_ECO_SLICE_DELAYS lists slices, each with a number of BUFx4 delay
+# buffers (u_slice3:4, comma-separated: a value with spaces does not survive
+# make's passing of command-line variables to the flow's own sub-makes), put
+# ahead of the trunk buffer that drives the slice's clock pin, so
 # that the slice's registers are clocked later than the top's: each adds
 # about 26 ps at WC and 13 ps at BC (top-16). That moves setup slack from
 # the slice's outputs to its inputs, and hold slack from its inputs to its
 # outputs. None by default.
-set slice_delays [eco_margin RAE_ECO_SLICE_DELAYS ""]
+set slice_delays {}
+foreach entry [split [eco_margin RAE_ECO_SLICE_DELAYS ""] ","] {
+  if {![regexp {^(u_slice[0-3]):([1-9][0-9]*)$} $entry -> slice count]} {
+    utl::error FLW 1023 "unread entry '$entry' in RAE_ECO_SLICE_DELAYS"
+  }
+  lappend slice_delays $slice $count
+}
 foreach {slice count} $slice_delays {
   set pin [get_pins $slice/clk]
   set trunk [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -132,6 +171,40 @@ foreach {slice count} $slice_delays {
       -buffer_name eco_slice_delay -net_name eco_slice_delay
   }
   utl::info FLW 1018 "$count delay buffers ahead of [get_full_name $trunk_cell], which clocks $slice"
+}
+
+# LONG TWO-PIN NETS
+# repair_design sizes its buffering on placement estimates of each wire, and
+# left one pin over the slew limit in rounds three and four:
+# u_merge/g_slice[2].g_buffer[2].g_quarter[1].u_gate.u_icg/ENA, 403.6 ps at
+# the end of top-18 and top-19, driven by a BUFx5 88 um away. Each pin over
+# the limit on the extraction that is the only load of its net gets a
+# BUFx6f halfway along first (with the estimates set up, insert_buffer
+# stopped on EST-0104 in the ECO stage, top-16).
+set long_wires 0
+foreach name [violators max_slew] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] != 1 || [llength $driver] != 1} {
+    continue
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set from [[sta::sta_to_db_inst [$driver instance]] getBBox]
+  set to [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  set x [expr {([$from xMin] + [$to xMin]) / 2.0 / $dbu}]
+  set y [expr {([$from yMin] + [$to yMin]) / 2.0 / $dbu}]
+  insert_buffer -net [get_full_name $net] -load_pins $pin -buffer_cell BUFx6f_ASAP7_75t_L \
+    -location [list $x $y] -buffer_name eco_long_wire -net_name eco_long_wire
+  utl::info FLW 1027 [format "a BUFx6f at (%.1f, %.1f) ahead of %s" $x $y $name]
+  incr long_wires
 }
 
 # PARASITICS
@@ -223,6 +296,19 @@ if {$setup_margin ne ""} {
   utl::info FLW 1016 [format "after the setup repair: worst setup %.1f ps" [worst_slack max]]
 }
 if {$hold_margin ne ""} {
+  # The setup repair can leave hold misses on nets that are held (top-19's
+  # first start: 3 endpoints under 0 ps at BC after it, 2 of them left by
+  # the hold repair). The data nets of every path now under the hold margin
+  # are released first.
+  set released 0
+  foreach name [path_nets min $hold_margin] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      incr released
+    }
+  }
+  utl::info FLW 1026 "$released held nets released for the hold repair"
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
   utl::info FLW 1019 [format "after the hold repair: worst hold %.1f ps, worst setup %.1f ps" \
     [worst_slack min] [worst_slack max]]
