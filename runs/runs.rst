@@ -304,15 +304,26 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      - none
      - 0 router violations (seven passes)
      - 18 new cells in the ECO
+   * - top-20
+     - ``rae_top``
+     - 0c889db (flow, the sixth round on top-19's fill database: one BUFx6f on a long ICG enable), RTL f5fc465; the slice's rewritten views
+     - routed, GDS, whole sign-off (**SIGNOFF PASS**, 29 passed)
+     - +1.8 sign-off, SS (flat timing +19.9)
+     - 0
+     - +5.5 at FF, sign-off (flat timing +0.3)
+     - none
+     - 0 judged (sign-off, 430 windows)
+     - 9,855.6 of standard cells (1 new cell in the ECO)
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``
 (slice-6, slice-7 and slice-8 routed, the flow's own routing images), ``top_cts.png`` (top-4 after its
-tree), ``top_route.png``, ``top9_route.png``, ``top10_route.png``, ``top14_route.png`` and ``top16_route.png`` (top-7, top-9, top-10, top-14 and top-16 routed, the flow's own routing images).
+tree), ``top_route.png``, ``top9_route.png``, ``top10_route.png``, ``top14_route.png``, ``top16_route.png`` and ``top20_route.png`` (top-7, top-9, top-10, top-14, top-16 and top-20 routed, the flow's own routing images).
 Records: ``slice-2.rst``, ``slice-6.rst``, ``slice-7.rst``, ``top-4.rst``,
 ``top-5.rst``, ``top-6.rst``, ``top-7.rst``, ``slice-8.rst``, ``top-8.rst``,
 ``top-ir-1.rst`` (grid variants over the table RAMs, on a placed top),
 ``top-9.rst`` (with the trials made on its databases), ``top-10.rst``
 (with the trial top-11), ``slice-8.rst`` (with slice-9), ``top-12.rst``,
 ``top-13.rst``, ``top-14.rst`` (with its own checks), ``top-15.rst``,
-``top-16.rst``, ``top-17.rst``, ``top-18.rst`` and ``top-19.rst``.
+``top-16.rst``, ``top-17.rst``, ``top-18.rst``, ``top-19.rst`` and
+``top-20.rst`` (with its own checks).
