@@ -63,6 +63,6 @@ Required, all installed on the build machine: `signoff` (the project's sign-off;
 bash .ci/run
 ```
 
-CI runs, in parallel: the binary32 adder unit test; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the slice flow through global placement with its placement, constraint and floorplan checks (`make ci-slice-place`); and `signoff run --early` on the slice's placement and the top's synthesized netlist. On a clean clone of commit 6a85439 it gave 3 passed, 0 failed in 70 minutes while a fourteen-thread detailed route held the machine, and 27 minutes for commit 8da9954 with a lighter load; on the new build machine, a clean clone of commit 184a084 gave 3 passed, 0 failed in 15 minutes with only a short two-thread query beside it, the top's coverage and mutants being the longest step, and clean clones of commits cf9f69c, 2775976, bf21fa0, 23dffb9, a2e4d79 and ea1aca3 gave 3 passed, 0 failed in 16 to 19 minutes each, at low priority beside the top's sign-off and a detailed route.
+CI runs, in parallel: the binary32 adder unit test; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the slice flow through global placement with its placement, constraint and floorplan checks (`make ci-slice-place`); and `signoff run --early` on the slice's placement and the top's synthesized netlist. On a clean clone of commit 6a85439 it gave 3 passed, 0 failed in 70 minutes while a fourteen-thread detailed route held the machine, and 27 minutes for commit 8da9954 with a lighter load; on the new build machine, a clean clone of commit 184a084 gave 3 passed, 0 failed in 15 minutes with only a short two-thread query beside it, the top's coverage and mutants being the longest step, and clean clones of commits cf9f69c, 2775976, bf21fa0, 23dffb9, a2e4d79 and ea1aca3 gave 3 passed, 0 failed in 16 to 19 minutes each, at low priority beside the top's sign-off and a detailed route; b950a08 and b2a0508 gave 3 passed, 0 failed in 16 minutes each.
 
 Outside CI: `make bench` (the bench alone), `make model` (the Murphi models, about 8 minutes), the flow targets in `flow/slice.mk` and `flow/top.mk` (`slice-place`, `slice-gds`, `slice-views`, `slice-eco`, `top-place`, `top-gds`, the top's ECO rounds `top-eco` and `top-eco-fix`, and the stages between), the project's own checks (`make scan-flush`, `make reset-four-state`, `make slvt-share`, `make ir-split`, `make flat-timing`), and `make signoff`, which rebuilds both levels to GDS and runs the whole sign-off and the own checks (hours). `make signoff` has not yet run to its end.
