@@ -53,29 +53,52 @@ early-top:
 	  -D slice_views=$(BUILD)/flow/rae_slice/results/asap7/rae_slice/ci
 
 # SIGN-OFF
-# Every level is rebuilt to GDS, the slice first since the top reads its
-# views, and every check runs even after one has failed. The slice's whole
-# run must exist before the top's, whose check 'levels' reads it. Only
-# SIGNOFF PASS counts: an open or partial verdict fails this target too.
-SIGNOFF_THREADS ?= 8
-# The top is signed off after its six ECO rounds on the routed database
-# (top-eco, top-eco-fix, top-eco-rules, top-eco-setup, top-eco-close and
-# top-eco-wires in flow/top.mk), whose results stand in variants of their own.
-TOP_SIGNED = $(BUILD)/flow/rae_top/results/asap7/rae_top/eco_wires
+# Revision A (the frozen RTL) is rebuilt to GDS and views, both levels are
+# signed off, and the own checks run on the final databases. Every stage
+# runs even after one has failed, and each stage's time and peak memory go
+# to build/stages.tsv. A run stopped part-way goes on from its last finished
+# stage in the same build folder: the flow resumes by itself, and a sign-off
+# run or check is skipped when it passed on the same sources and databases
+# (scripts/stage.sh). Only SIGNOFF PASS counts: an open or partial verdict
+# fails this target too. The slice's sign-off runs beside the top's build up
+# to its global route; the top's detailed route peaks at about 29 GB and runs
+# alone.
+SIGNOFF_JOBS = 12
+SIGNOFF_RECORD =
+STAGE = bash scripts/stage.sh
+SLICE_SIGNED = $(BUILD)/flow/rae_slice/results/asap7/rae_slice/base
+TOP_SIGNED = $(BUILD)/flow/rae_top/results/asap7/rae_top/close
 SIGNOFF_PASSED = tee $(BUILD)/$(1).log | tail -n 1 | grep -q '^SIGNOFF PASS'
+SLICE_SIGNOFF = signoff run signoff/rae_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | $(call SIGNOFF_PASSED,signoff_rae_slice)
+TOP_SIGNOFF = signoff run signoff/rae_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D top_results=$(TOP_SIGNED) 2>&1 | \
+  $(call SIGNOFF_PASSED,signoff_rae_top)
+OWN_CHECKS = scan-flush reset-four-state slvt-share ir-split flat-timing check-final-floorplan
 
-signoff:
+.PHONY: signoff signoff-base check-final-floorplan
+
+signoff: signoff-base
+
+signoff-base:
 	status=0; \
-	$(MAKE) -f flow/flow.mk slice-gds slice-views RAE_THREADS=$(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/rae_slice.toml -j $(SIGNOFF_THREADS) 2>&1 | $(call SIGNOFF_PASSED,signoff_rae_slice) || status=1; \
-	$(MAKE) -f flow/flow.mk top-eco-wires RAE_THREADS=$(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/rae_top.toml -j $(SIGNOFF_THREADS) -D top_results=$(TOP_SIGNED) 2>&1 | \
-	  $(call SIGNOFF_PASSED,signoff_rae_top) || status=1; \
-	for check in scan-flush reset-four-state slvt-share ir-split flat-timing; do \
-	  SLVT_TOP_DB=$(TOP_SIGNED)/6_final.odb $(MAKE) $$check TOP_SCAN_NETLIST=$(TOP_SIGNED)/6_final.odb || \
+	$(STAGE) slice-build -- $(MAKE) -f flow/flow.mk slice-gds slice-views || status=1; \
+	( $(STAGE) slice-signoff --inputs $(SLICE_SIGNED)/6_final.odb $(SLICE_SIGNED)/6_final.gds $(SLICE_SIGNED)/rae_slice_WC.lib -- \
+	    bash -o pipefail -c "$(SLICE_SIGNOFF)" ) & slice_signoff=$$!; \
+	$(STAGE) top-build-grt -- $(MAKE) -f flow/flow.mk top-grt || status=1; \
+	wait $$slice_signoff || status=1; \
+	$(STAGE) top-build -- $(MAKE) -f flow/flow.mk top-close || status=1; \
+	$(STAGE) top-signoff --inputs $(TOP_SIGNED)/6_final.odb $(TOP_SIGNED)/6_final.gds $(SLICE_SIGNED)/6_final.odb -- \
+	  bash -o pipefail -c "$(TOP_SIGNOFF)" || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(STAGE) $$check --inputs $(TOP_SIGNED)/6_final.odb $(SLICE_SIGNED)/6_final.odb -- \
+	    $(MAKE) $$check SLVT_TOP_DB=$(TOP_SIGNED)/6_final.odb TOP_SCAN_NETLIST=$(TOP_SIGNED)/6_final.odb || \
 	    { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# Utilization, channels, pins and macros of the final databases, as checked at placement.
+check-final-floorplan:
+	$(MAKE) -f flow/flow.mk check-slice-floorplan CHECK_ODB=$(abspath $(SLICE_SIGNED))/6_final.odb
+	$(MAKE) -f flow/flow.mk check-top-floorplan CHECK_ODB=$(abspath $(TOP_SIGNED))/6_final.odb
 
 test:
 	bash .ci/run

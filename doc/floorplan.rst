@@ -360,85 +360,108 @@ gated trees are not clustered by the tree builder). The port registers are
 then held within 40 ps of the mean, and hold is repaired on global-route
 parasitics.
 
-A last round on the routed top (``top_eco.tcl``, ``make top-eco``) works on
-the top's own extraction of its routed database, since the port registers
-moved by about 23 ps and data slews grew past 320 ps between global-route
-parasitics and sign-off's (top-9, top-10). It runs the final stage's
-threshold mend first; puts a ``BUFx4`` ahead of the port registers that are
-clocked more than 45 ps before the mean at some corner; moves a register
-that drives a slice's ``rst_n`` and is clocked more than 10 ps from the mean
-to a nearby leaf near it (the slices' reset budget counts from the mean, and
-flat timing of top-10 read -102.3 ps there where the slices' views passed);
-gives clock pins over 50 ps of slew at TC leaf buffers of their own; repairs
-slew, setup and hold; and routes the top again in detail from its guides.
-The final stage then runs on its database.
+Each slice's clock arrival is then set from its own timing. Once the tree
+is balanced and setup is repaired on placement parasitics, a slice whose
+input paths keep less setup slack than its output paths is clocked later,
+by ``BUFx4`` delay buffers ahead of the trunk buffer over its pin, so that
+both sides of the boundary share the slack (``top_post_cts.tcl``, report
+``4_slice_offsets.rpt``). Each buffer moves about 26 ps at WC and 13 ps at
+BC, and at most four go in front of a slice. Top-18 needed four for
+``u_slice3`` in a late round on the routed top, once the slice's views read
+its inputs' own paths; the tree step now decides this with the same views.
 
-Each such reroute of the whole top moved nets by up to about 50 ps, so the
-later rounds (``top_eco_rules.tcl``, ``make top-eco-rules`` and ``make
-top-eco-setup``) change only the nets that need it and keep every other
-wire. Nets with a pin over 80% of its slew limit or over its capacitance
-limit on the round's own extraction are repaired to 50% under the limit
-(the second round's repair buffers, sized on placement estimates, had read
-580 ps on top-16's extraction against the estimates' 256 ps target); with a
-setup or hold margin, the data nets of every path under it are repaired
-too; and every other net is held (``dont_touch``) meanwhile. The detailed
-route over the kept wires runs in a session of its own
-(``top_eco_route.tcl``). It stopped on ``DRT-1231`` (a pin without an access
-point) on merge-buffer register pins of nets that it had not touched, as the
-first ECO had; such a pin's net then loses its wire and the route starts
-again. The scan-enable nets lose theirs from the start, as two of the
-earlier stops were on scan-enable pins. Each round starts from the previous
-round's fill database and first makes again the threshold swaps of the
-previous final stage, so that it reads the previous final report's timing
-(without them, top-18's session read -66.0 ps of setup that top-17's final
-stage had already mended). A pin over the slew limit that is the only load
-of its net gets a ``BUFx6f`` halfway along before the repairs:
-``repair_design`` sizes its buffering on placement estimates of the wire
-and left an ICG enable, 88 um from its ``BUFx5``, at 403.6 ps through three
-rounds.
+Closure
+-------
 
-The fourth round also clocks ``u_slice3`` four ``BUFx4`` later, ahead of its
-trunk buffer: with the slices' views as now written (below), setup into
-``u_slice3`` read -82.2 ps at WC on top-16's final database while hold into
-it read +151.0 ps at BC, and each buffer moves about 26 ps at WC and 13 ps
-at BC from the slice's inputs to its outputs, whose setup had 341.8 ps to
-spare. ``u_slice0`` read -45.2 ps of setup and +3.4 ps of hold, so it keeps
-its clock and gets its inputs' paths repaired instead.
+One closure stage runs on the routed and filled top (``top_close.tcl``,
+``make top-close``), on the top's own extraction of its routed database,
+and the final stage then runs again on its result. It first makes again the
+final stage's threshold swaps, so that it reads the final report's timing.
+It then repairs the nets with a pin over 80% of its slew limit or over its
+capacitance limit, the data nets of every setup path under 25 ps and every
+hold path under 5 ps, and the data nets of every hold path into or out of a
+slice under 12 ps, while every other net is held (``dont_touch``) and keeps
+its wire. A whole detailed route from the guides moved nets by up to 50 ps
+on this top (top-13, top-16), more than the hold margin at FF can take.
+
+The boundary's 12 ps is the plan's 6 ps at the slice's ports plus the
+difference between the views and flat timing: on top-20 with slice-9 the
+top's timing through the fast view read +5.5 ps of hold out of
+``u_slice1``, and flat timing read +0.3 ps on the same paths.
+
+The detailed route over the kept wires runs in a session of its own
+(``top_close_route.tcl``). Over kept wires the router stopped on
+``DRT-1231`` (a pin without an access point) on merge-buffer register pins
+of nets that had not been touched (top-12, top-15, top-17). The scan-enable
+nets therefore lose their wires from the start, and when a route still stops
+on ``DRT-1231``, make takes the wire off each named pin's net and starts the
+route again, up to eight times.
+
+Long two-pin nets are buffered at global route (``long_wires.tcl``):
+``repair_design`` sizes its buffering on placement estimates of the wire,
+and left an ICG enable 88 um from its ``BUFx5`` at 403.6 ps through three
+late rounds on top-18 to top-20. A load over the slew limit less the flow's
+margin that is the only load of its net gets a ``BUFx6f`` halfway along.
+The closure stage does the same on its extraction.
+
+Slice input transitions
+-----------------------
+
+A slice input's transition is set by the last repeater on the band and the
+wire from it to the pin. We hold every slice input to 250 ps at WC
+(``constraints/rae_slice_input_slew.sdc``, committed). The slow view is
+written at that transition, and every view gives each input it as its
+``max_transition``, so the top's repair treats it as the pin's limit and
+sign-off judges the routed top against it.
+
+- The budget is 70 ps under the library's 320 ps limit, so the band's
+  repeaters are not at the edge of their tables.
+- With the flow's slew margin of 20%, the top repairs each slice input to
+  200 ps on global-route parasitics. On top-16, whose nets were repaired to
+  256 ps there, no slice input read more than 273 ps once routed and
+  extracted, 7% over. 200 ps therefore lands under 250 ps with room.
+- The 350 ps input budget covers a register's clock-to-output of about
+  63 ps and up to 290 um of buffered wire. Spacing repeaters so that the
+  transition stays under 200 ps costs a few more buffers on the longest
+  runs and is cheaper than a slower first stage inside the slice: written
+  at 250 ps, the slow view's input constraints are 20 to 47 ps above the
+  model's ideal-edge values (slice-9).
+
+Until top-21 the budget was read from a routed top (the worst transition of
+top-16 over the four instances plus 10%), so the views depended on an
+earlier top run. The fixed budget removes that loop.
 
 Slice views
-~~~~~~~~~~~
+-----------
 
 The top is timed through the slice's Liberty models, whose setup and hold
 constraints at each input are scalars. OpenSTA's ``write_timing_model``
 computes them against the slice's latest (setup) and earliest (hold) clock
 arrival, its maximum and minimum clock tree paths (376.8 and 296.5 ps at WC
 for slice-9), rather than against the registers that the input's paths
-reach, and at the input transition of the SDC that it reads, which has
-none. For ``in_tag[65]`` it gave 265.2 ps of setup at WC; the path into
-``u_ingress/entry_hit[1]``, clocked at 310.6 ps, needs 350.3 ps at the
-245 ps transition that top-16 drives it with. Flat timing of top-16 with
-slice-9 read -71.1 ps there, where the top's own timing through the model
-read +5.9 ps.
+reach, and at the input transition of the SDC that it reads. For
+``in_tag[65]`` it gave 265.2 ps of setup at WC where the path into
+``u_ingress/entry_hit[1]`` needs 350.3 ps at a 245 ps transition, and flat
+timing of top-16 with slice-9 read -71.1 ps there while the top's own
+timing through the model read +5.9 ps.
 
 The views are therefore written in three steps for each corner, each a
 session of its own (``flow/slice.mk``, ``slice-views``): the model from the
-routed slice, at WC with each input's transition as a routed top drives it
-(``constraints/rae_slice_input_slew.sdc``: the worst over the four instances
-on top-16's final database, plus 10% and 5 ps, written by ``make
-top-slice-input-slew``); each input's setup and hold from its own paths,
-with an input delay of 0 at the clock edge and no clock uncertainty
-(``slice_view_constraints.tcl``); and ``scripts/slice_view_patch.py``, which
-puts those values into the model where they are larger and gives each input
-its transition from the same file as its ``max_transition``, so that the
-top is held to what the slow view assumes. On slice-9 every one of the
-2,416 input constraints rose, by +19.8 to +47.3 ps at WC, +14.6 to +34.2 ps
-at TC and +12.0 to +28.2 ps at BC. ``scan_en`` and ``test_mode`` keep the
-model's values: they are under a multicycle path in the slice's
-constraints, which the model leaves out and the top applies itself.
-``slice_view_patch.py`` was seen to fail on a budget line that it does not
-read, on a pin without a row of constraints, on a library in ns, on a model
-that it had patched already, and on a constraint in the model for which the
-paths found none.
+routed slice, at WC with the input transition budget; each input's setup
+and hold from its own paths, with an input delay of 0 at the clock edge
+and no clock uncertainty (``slice_view_constraints.tcl``); and
+``scripts/slice_view_patch.py``, which puts those values into the model
+where they are larger and gives each input the budget as its
+``max_transition``. The model is written from the slice's SDC without its
+driving cell, which would otherwise be counted into every arc. On slice-9
+at the budget every one of the 2,416 input constraints rose, by +20.1 to
++47.4 ps at WC, +14.6 to +34.2 ps at TC and +12.0 to +28.2 ps at BC.
+``scan_en`` and ``test_mode`` keep the model's values: they are under a
+multicycle path in the slice's constraints, which the model leaves out and
+the top applies itself. ``slice_view_patch.py`` was seen to fail on a
+budget line that it does not read, on a pin without a row of constraints,
+on a library in ns, on a model that it had patched already, and on a
+constraint in the model for which the paths found none.
 
 Checks
 ------

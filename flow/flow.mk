@@ -11,7 +11,9 @@ RAE_DATED := $(shell $(RAE_ROOT)/flow/restore_dates.sh)
 # The platform assigns DONT_USE_CELLS with '=', so the lists go on the command
 # line. DFFHQx4 has no scan twin, and synthesis must not pick scan flops or
 # clock gates itself. SLVT is left to timing repair.
-RAE_THREADS = 6
+# One thread count for every stage: placement, the tree's repairs and the
+# detailed route depend on it, and runs repeat exactly only at the same one.
+RAE_THREADS = 12
 RAE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 RAE_DONT_USE_SYNTH = $(RAE_DONT_USE) SDF* ICG* *_ASAP7_75t_SL
 # From the top's tree on, hold repair may use the platform's delay cells
@@ -60,3 +62,4 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/rae_top/base
 
 include $(RAE_ROOT)/flow/slice.mk
 include $(RAE_ROOT)/flow/top.mk
+include $(RAE_ROOT)/flow/handoff.mk

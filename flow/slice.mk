@@ -1,6 +1,5 @@
-.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-abstract slice-timing
+.PHONY: check-slice-floorplan slice-synth slice-floorplan slice-global-place slice-place slice-abstract slice-timing
 .PHONY: slice-cts slice-grt slice-route slice-final slice-gds slice-views slice-clocks
-.PHONY: slice-eco slice-eco-round
 .PHONY: slice-views-write slice-views-ci slice-views-ci-abstract ci-slice-place check-slice-place clean-slice
 
 # SLICE
@@ -53,21 +52,6 @@ slice-final: slice-route
 
 slice-gds: slice-final
 
-# ECO
-# A last round on the routed slice, in a variant of its own: hold and setup
-# repair on extracted parasitics, incremental routing and fill, then the stock
-# final report and GDS.
-SLICE_BASE_RESULTS = $(SLICE_WORK)/results/asap7/rae_slice/base
-slice-eco: slice-final
-	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk SLICE_VARIANT=eco slice-eco-round
-
-slice-eco-round:
-	$(call slice_restart,$(SLICE_RESULTS)/6_1_fill.odb,$(SLICE_SCRIPTS)/slice_eco.tcl $(SLICE_BASE_RESULTS)/6_final.odb)
-	test -f $(SLICE_RESULTS)/6_1_fill.odb || \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/slice_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    RAE_ECO_ODB=$(SLICE_BASE_RESULTS)/6_final.odb RAE_ECO_SDC=$(SLICE_BASE_RESULTS)/6_final.sdc 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(SLICE_VT)
-	$(SLICE_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(SLICE_VT) 'CORNERS=WC TC BC'
-
 # Clock arrivals at both corners, on the routed slice by default.
 CLOCKS_STAGE = 6_final
 slice-clocks:
@@ -89,19 +73,19 @@ slice-abstract: slice-place
 	grep -v '^set_driving_cell' $(SLICE_RESULTS)/3_place.sdc > $(SLICE_RESULTS)/3_9_view.sdc
 	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_9_view CORNERS=WC
 
-# Hand-off views of the routed slice: the LEF abstract and a Liberty model at
-# each corner, each written in a session of its own, since with several
-# corners loaded every model gets the slow clock-to-output.
+# Views of the routed slice: the LEF abstract and a Liberty model at each
+# corner, each written in a session of its own, since with several corners
+# loaded every model gets the slow clock-to-output.
 # The models' setup and hold constraints are scalars, computed at the input
 # transitions of the SDC that they are written from. The slow model, which
-# the top's setup is judged by, is written at the transitions that a routed
-# top drives the inputs with (SLICE_INPUT_SLEW, from top_slice_input_slew.tcl);
-# the typical and fast ones at none, which reads their hold short.
+# the top's setup is judged by, is written at the slice's input transition
+# budget (SLICE_INPUT_SLEW, derived in the floorplan notes); the typical and
+# fast ones at none, which reads their hold short.
 # write_timing_model computes those constraints against the slice's latest
 # and earliest clock arrival; a session of its own for each corner
 # (slice_view_constraints.tcl) computes them from the inputs' paths, and
-# scripts/slice_view_patch.py puts them into the model, with each input's
-# transition as its max_transition, so that the top is held to it.
+# scripts/slice_view_patch.py puts them into the model, with the budget as
+# each input's max_transition, so that the top is held to it.
 SLICE_INPUT_SLEW = $(RAE_ROOT)/constraints/rae_slice_input_slew.sdc
 slice-views: slice-final
 	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk slice-views-write
@@ -152,6 +136,12 @@ check-slice-place:
 	done
 	$(SLICE_ORFS) run RUN_SCRIPT=$(RAE_ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=3_check_floorplan RAE_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb SIGNOFF_MODE=func
+
+# The floorplan checks on another database (CHECK_ODB), such as the final one.
+check-slice-floorplan:
+	test -f $(CHECK_ODB) || { echo "no database $(CHECK_ODB)"; exit 1; }
+	$(SLICE_ORFS) run RUN_SCRIPT=$(RAE_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=6_check_floorplan RAE_ODB=$(CHECK_ODB) SIGNOFF_MODE=func
 
 clean-slice:
 	rm -rf $(SLICE_WORK)

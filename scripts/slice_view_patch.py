@@ -3,9 +3,10 @@
 
 Usage: slice_view_patch.py BUDGET.sdc CONSTRAINTS.tsv LIB
 
-BUDGET.sdc holds one 'set_input_transition VALUE [get_ports {NAME}]' line
-for each input (constraints/rae_slice_input_slew.sdc), besides comments and
-blank lines; each such input gets 'max_transition : VALUE;'.
+BUDGET.sdc (constraints/rae_slice_input_slew.sdc) holds, besides comments
+and blank lines, 'set_input_transition VALUE [all_inputs -no_clocks]' for
+every input, or 'set_input_transition VALUE [get_ports {NAME}]' for one, which
+takes precedence; each input gets 'max_transition : VALUE;'.
 
 CONSTRAINTS.tsv (flow/scripts/slice_view_constraints.tcl) gives, for each
 input, its setup and hold constraints for a rising and a falling data edge,
@@ -27,6 +28,8 @@ import re
 import sys
 
 BUDGET_LINE = re.compile(r'^set_input_transition ([0-9]+(?:\.[0-9]+)?) \[get_ports \{([^{}\s]+)\}\]$')
+BUDGET_ALL = re.compile(r'^set_input_transition ([0-9]+(?:\.[0-9]+)?) \[all_inputs -no_clocks\]$')
+EVERY_INPUT = '*'
 NUMBER = re.compile(r'^-?[0-9]+(?:\.[0-9]+)?$')
 PIN_OPEN = re.compile(r'^(\s*)pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{\s*$')
 DIRECTION = re.compile(r'^(\s*)direction\s*:\s*(\w+)\s*;\s*$')
@@ -56,11 +59,16 @@ def read_budget(path):
             if not text or text.startswith('#'):
                 continue
             match = BUDGET_LINE.match(text)
-            if not match:
+            every = BUDGET_ALL.match(text)
+            if every:
+                name, value = EVERY_INPUT, every.group(1)
+            elif match:
+                name, value = match.group(2), match.group(1)
+            else:
                 fail(f'{path}:{number}: unread line: {text}')
-            if match.group(2) in budget:
-                fail(f'{path}:{number}: {match.group(2)} given twice')
-            budget[match.group(2)] = match.group(1)
+            if name in budget:
+                fail(f'{path}:{number}: {name} given twice')
+            budget[name] = value
     if not budget:
         fail(f'{path}: no pins')
     return budget
@@ -117,11 +125,11 @@ def patch(path, budget, rows):
             if match.group(2) == 'input' and pin not in FREE_PINS:
                 is_input = True
                 seen_inputs.add(pin)
-                if pin not in budget:
+                if pin not in budget and EVERY_INPUT not in budget:
                     fail(f'{path}: input {pin} has no budget')
                 if pin not in rows:
                     fail(f'{path}: input {pin} has no row of constraints')
-                out.append(f'{match.group(1)}max_transition : {budget[pin]};')
+                out.append(f'{match.group(1)}max_transition : {budget.get(pin, budget.get(EVERY_INPUT))};')
                 limited.add(pin)
             continue
         match = TIMING_TYPE.match(line)
@@ -150,7 +158,7 @@ def patch(path, budget, rows):
         out.append(line)
         if depth == 0:
             pin = None
-    for name in sorted(set(budget) - seen_inputs):
+    for name in sorted(set(budget) - seen_inputs - {EVERY_INPUT}):
         fail(f'{path}: budget pin {name} is no input of the library')
     for name in sorted(set(rows) - seen_inputs):
         fail(f'{path}: row {name} is no input of the library')

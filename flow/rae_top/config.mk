@@ -94,6 +94,7 @@ export HOLD_SLACK_MARGIN = 5
 # fine. The slice keeps 10%; the top's nets are longer. Not yet through a
 # whole run.
 export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 # Port budgets follow the tree, so timing is repaired in the hook, after the

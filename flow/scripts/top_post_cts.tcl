@@ -287,6 +287,59 @@ close $report
 read_sdc $::env(RAE_SDC)
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 100
+
+# SLICE OFFSETS
+# A slice whose input paths keep less setup slack after the repair than its
+# output paths is clocked later, by delay buffers ahead of the trunk buffer
+# over its pin, so that the two sides share the slack. Each buffer moves the
+# slice by about 26 ps at WC and 13 ps at BC, and the top's hold repair
+# after global routing pays for the inputs' hold. Run top-18 needed four for
+# u_slice3 once the slice's views read its inputs' own paths; at most four
+# are put in front of a slice.
+proc slice_setup_slack {slice direction} {
+  set pins [get_pins $slice/* -filter "direction == $direction"]
+  set pins [lsearch -all -inline -not -glob [lmap pin $pins {get_full_name $pin}] $slice/clk]
+  if {$direction eq "input"} {
+    set path [lindex [find_timing_paths -to [get_pins $pins] -path_delay max -sort_by_slack] 0]
+  } else {
+    set path [lindex [find_timing_paths -through [get_pins $pins] -path_delay max -sort_by_slack] 0]
+  }
+  if {$path eq ""} {
+    utl::error FLW 957 "no setup path at the ${direction}s of $slice"
+  }
+  return [get_property $path slack]
+}
+
+set offsets [open $::env(REPORTS_DIR)/4_slice_offsets.rpt w]
+set offset_buffers 0
+foreach entry [concat $west $east] {
+  set pin [lindex $entry 1]
+  set slice [get_full_name [$pin instance]]
+  set inputs [slice_setup_slack $slice input]
+  set outputs [slice_setup_slack $slice output]
+  set count [expr {min(4, max(0, int(floor(($outputs - $inputs) / 2.0 / 26.0))))}]
+  puts $offsets [format "%s setup at WC: inputs %.1f ps, outputs %.1f ps; %d delay buffers" $slice $inputs $outputs $count]
+  utl::info FLW 958 [format "%s setup at WC: inputs %.1f ps, outputs %.1f ps; %d delay buffers" $slice $inputs $outputs $count]
+  if {$count == 0} {
+    continue
+  }
+  set trunk [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set trunk_input [get_pins -of_objects $trunk -filter "direction == input"]
+  for {set index 0} {$index < $count} {incr index} {
+    delay_buffer $trunk_input
+  }
+  incr offset_buffers $count
+}
+if {$offset_buffers > 0} {
+  estimate_parasitics -placement
+  repair_timing_helper -max_buffer_percent 100
+  foreach entry [concat $west $east] {
+    set slice [get_full_name [[lindex $entry 1] instance]]
+    puts $offsets [format "%s after the offsets: inputs %.1f ps, outputs %.1f ps" $slice \
+      [slice_setup_slack $slice input] [slice_setup_slack $slice output]]
+  }
+}
+close $offsets
 detailed_placement
 
 # Clock and repair buffers start with open supply pins.

@@ -76,6 +76,19 @@ utl::info FLW 987 "upper clock net guides after the first global route (um): [up
 estimate_parasitics -global_routing
 repair_design_helper
 
+# LONG TWO-PIN NETS
+# Read at the constraints' limit less the flow's slew margin, as
+# repair_design aims.
+source $::env(RAE_SCRIPTS)/long_wires.tcl
+set slew_limit [exec sed -n {s/^set_max_transition \([0-9.]*\) \[current_design\]$/\1/p} $::env(RAE_SDC)]
+if {![string is double -strict $slew_limit]} {
+  utl::error FLW 990 "no single set_max_transition on the design in $::env(RAE_SDC)"
+}
+set_max_transition [expr {$slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}] [current_design]
+set long_wires [buffer_long_wires grt_long_wire]
+set_max_transition $slew_limit [current_design]
+utl::info FLW 989 "$long_wires long two-pin nets buffered halfway"
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$res_aware \

@@ -1,23 +1,23 @@
-# DETAILED ROUTE OF THE DESIGN-RULE ECO OVER KEPT WIRES
-# Reads the edited database of top_eco_rules.tcl and routes what has no wire:
-# the nets that the edits touched (6_0_eco_unwire.txt), whose wires were
+# DETAILED ROUTE OF THE CLOSURE STAGE OVER KEPT WIRES
+# Reads the edited database of top_close.tcl and routes what has no wire:
+# the nets that the edits touched (6_0_close_unwire.txt), whose wires were
 # taken off there, and the nets below. Every other wire is kept.
 #
 # PINS WITHOUT AN ACCESS POINT
 # A detailed route over kept wires stopped on DRT-1231 (a pin without an
 # access point) in top-12 and top-15, each time on the scan-enable pin of a
-# merge-buffer register whose net the ECO had not touched; with a net's wire
+# merge-buffer register whose net the round had not touched; with a net's wire
 # taken off, its pins are accessed afresh. So the scan-enable nets lose their
-# wires too (RAE_ECO_UNWIRE_SCAN_ENABLE, on by default; their timing is held
+# wires too (RAE_CLOSE_UNWIRE_SCAN_ENABLE, on by default; their timing is held
 # constant in every mode), and each pin named by DRT-1231 in an earlier
-# attempt (6_0_eco_access.txt, appended by make) loses its net's wire.
+# attempt (6_0_close_access.txt, appended by make) loses its net's wire.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_edit.odb 6_0_eco_edit.sdc
+load_design 6_0_close_edit.odb 6_0_close_edit.sdc
 
 set block [ord::get_db_block]
 set names {}
-set handle [open $::env(RESULTS_DIR)/6_0_eco_unwire.txt]
+set handle [open $::env(RESULTS_DIR)/6_0_close_unwire.txt]
 foreach name [split [string trim [read $handle]] "\n"] {
   if {$name ne ""} {
     dict set names $name touched
@@ -25,7 +25,7 @@ foreach name [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 
-if {![info exists ::env(RAE_ECO_UNWIRE_SCAN_ENABLE)] || $::env(RAE_ECO_UNWIRE_SCAN_ENABLE) != 0} {
+if {![info exists ::env(RAE_CLOSE_UNWIRE_SCAN_ENABLE)] || $::env(RAE_CLOSE_UNWIRE_SCAN_ENABLE) != 0} {
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
@@ -37,7 +37,7 @@ if {![info exists ::env(RAE_ECO_UNWIRE_SCAN_ENABLE)] || $::env(RAE_ECO_UNWIRE_SC
   }
 }
 
-set access_file $::env(RESULTS_DIR)/6_0_eco_access.txt
+set access_file $::env(RESULTS_DIR)/6_0_close_access.txt
 if {[file exists $access_file]} {
   set handle [open $access_file]
   foreach line [split [string trim [read $handle]] "\n"] {
@@ -79,7 +79,7 @@ dict for {name why} $names {
     incr unwired
   }
 }
-utl::info FLW 1013 "nets to route: [dict get $counts touched] touched by the ECO, [dict get $counts scan_enable] scan-enable, [dict get $counts access] named by DRT-1231; $unwired wires taken off here"
+utl::info FLW 1013 "nets to route: [dict get $counts touched] touched by the closure, [dict get $counts scan_enable] scan-enable, [dict get $counts access] named by DRT-1231; $unwired wires taken off here"
 
 # ROUTE AND FILL
 # With the route stage's own arguments.
@@ -92,9 +92,9 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt {*}$route_args -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_close_drc.rpt {*}$route_args -verbose 1
 if {![design_is_routed]} {
-  utl::error FLW 1014 "the ECO left unrouted nets"
+  utl::error FLW 1014 "the closure route left unrouted nets"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

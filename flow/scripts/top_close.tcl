@@ -1,23 +1,16 @@
-# DESIGN-RULE ECO ON THE ROUTED TOP
-# A third round on the routed and filled top (6_0_eco_in.odb, a copy of the
-# second round's fill database), for the slew and capacitance misses that a
-# round's own buffers left once routed. Sign-off of top-16 read 139 pins over
-# the 320 ps slew limit at SS (worst 580.4 ps) and 2 over their capacitance
-# limit, on 16 nets: 13 of them driven by repair buffers of the second round
-# that drive 12 merge-buffer registers over 94 to 114 um, the others by
-# delay cells on long nets. Every one of those nets has at least 86 ps of
-# hold slack and 167 ps of setup slack (final database of top-16 with its
-# parasitics).
-#
-# So this round touches only nets that the extracted parasitics put near or
-# over the limit, and keeps every other wire: a whole detailed route from the
-# guides moves each net by up to ~50 ps (top-13, top-16), which the last
-# round's hold margin at FF cannot take. The edits are made here; the
-# detailed route over the kept wires runs in a session of its own
-# (top_eco_route.tcl), so that it can be started again with the wires of
+# CLOSURE ON THE ROUTED TOP
+# One stage on the routed and filled top (6_0_close_in.odb, a copy of the
+# fill database), with its extracted parasitics: the nets near or over a
+# slew or capacitance limit, the data nets of the setup and hold paths under
+# their margins, and the hold paths across the slice boundary under theirs
+# are repaired; every other net is held and keeps its wire. A whole detailed
+# route from the guides moved each net by up to ~50 ps on this top (top-13,
+# top-16), more than the hold margin at FF can take. The edits are made here;
+# the detailed route over the kept wires runs in a session of its own
+# (top_close_route.tcl), so that it can be started again with the wires of
 # more nets taken off when it meets a pin without an access point.
 
-proc eco_margin {name default} {
+proc close_margin {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
   }
@@ -25,49 +18,53 @@ proc eco_margin {name default} {
 }
 # Nets with a pin within this share of the slew limit at any corner are
 # repaired; the repair aims this much further under it, since the new nets
-# are judged on placement estimates, which read the second round's repair
-# nets at about half of their routed slew.
-set select_margin [eco_margin RAE_ECO_SELECT_MARGIN 20]
-set slew_margin [eco_margin RAE_ECO_SLEW_MARGIN 50]
-set cap_margin [eco_margin RAE_ECO_CAP_MARGIN 20]
+# are judged on placement estimates, which read repair nets of an earlier
+# closure round (top-16) at about half of their routed slew.
+set select_margin [close_margin RAE_CLOSE_SELECT_MARGIN 20]
+set slew_margin [close_margin RAE_CLOSE_SLEW_MARGIN 50]
+set cap_margin [close_margin RAE_CLOSE_CAP_MARGIN 20]
 # With a setup margin (ps), the data nets of every path under it at any
 # corner are repaired for setup too; none by default.
-set setup_margin [eco_margin RAE_ECO_SETUP_MARGIN ""]
+set setup_margin [close_margin RAE_CLOSE_SETUP_MARGIN ""]
 # With a hold margin (ps), likewise for hold, after the setup repair. The
 # design-rule repair resizes delay cells that drive long nets (top-17 took
 # u_seq_check/u_seq_table/hold24151 from a delay cell to a BUFx2), which the
 # final stage's threshold mend could not make up for at the sequence
 # table's RAM inputs (hold -18.1 ps at BC on two endpoints).
-set hold_margin [eco_margin RAE_ECO_HOLD_MARGIN ""]
+set hold_margin [close_margin RAE_CLOSE_HOLD_MARGIN ""]
+# With a boundary hold margin (ps), every hold path into or out of a slice
+# under it is repaired to it last. Flat timing of top-20 with slice-9 read
+# +0.3 ps of hold at FF out of u_slice1, where the top's own timing through
+# the slice's fast view read +5.5 ps, and the plan keeps 6 ps at the
+# slice's ports: the views read hold at the boundary about 5 ps better than
+# flat timing does.
+set boundary_margin [close_margin RAE_CLOSE_BOUNDARY_HOLD_MARGIN ""]
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_in.odb 6_0_eco_in.sdc
+load_design 6_0_close_in.odb 6_0_close_in.sdc
 source $::env(RAE_SCRIPTS)/unique_names.tcl
 
 # EXTRACTION
-# In a session of its own, by the ECO stage's script, which extracts the same
-# database (6_0_eco_in.odb) and writes 6_0_eco.spef when RAE_ECO_EXTRACT is
-# set: an extraction reorders the routed wires of the database it runs in.
-set spef $::env(RESULTS_DIR)/6_0_eco.spef
+# In a session of its own (top_extract.tcl), since an extraction reorders
+# the routed wires of the database it runs in.
+set spef $::env(RESULTS_DIR)/6_0_close.spef
 file delete -force $spef
-set ::env(RAE_ECO_EXTRACT) 1
 exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-  $::env(RAE_SCRIPTS)/top_eco.tcl >@ stdout 2>@ stderr
-unset ::env(RAE_ECO_EXTRACT)
+  $::env(RAE_SCRIPTS)/top_extract.tcl >@ stdout 2>@ stderr
 if {![file exists $spef]} {
   utl::error FLW 1001 "the extraction session wrote no parasitics"
 }
 
-# THE PREVIOUS FINAL STAGE'S SWAPS
-# The round starts from the previous round's fill database, which lacks the
-# threshold swaps that the previous final stage made (its hold, setup and
-# slew mends, 6_0_vt_swaps.txt and 6_0_setup_swaps.txt, copied here as
-# 6_0_eco_in_swaps.txt when the previous round had a final stage). They are
-# made again first, so that the round sees the timing of the previous final
-# report: without them, top-18's session read setup -66.0 ps at WC, which
-# the final stage had mended by swaps, and its repair spent itself there.
+# THE FINAL STAGE'S SWAPS
+# The stage starts from the fill database, which lacks the threshold swaps
+# that the final stage made (its hold, setup and slew mends,
+# 6_0_vt_swaps.txt and 6_0_setup_swaps.txt, copied here as
+# 6_0_close_in_swaps.txt). They are made again first, so that the stage sees
+# the timing of the final report: without them, top-18's session read setup
+# -66.0 ps at WC, which the final stage had mended by swaps, and its repair
+# spent itself there.
 # A swap keeps a cell's layout and its nets' extracted parasitics.
-set swaps_file $::env(RESULTS_DIR)/6_0_eco_in_swaps.txt
+set swaps_file $::env(RESULTS_DIR)/6_0_close_in_swaps.txt
 if {[file exists $swaps_file]} {
   set block [ord::get_db_block]
   set count 0
@@ -100,7 +97,7 @@ foreach corner $::env(CORNERS) {
 
 # The design's slew limit, from its constraints.
 set limit ""
-set handle [open $::env(RESULTS_DIR)/6_0_eco_in.sdc]
+set handle [open $::env(RESULTS_DIR)/6_0_close_in.sdc]
 foreach line [split [read $handle] "\n"] {
   if {[regexp {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> value]} {
     set limit $value
@@ -108,25 +105,14 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 if {$limit eq ""} {
-  utl::error FLW 1002 "no set_max_transition on the design in 6_0_eco_in.sdc"
+  utl::error FLW 1002 "no set_max_transition on the design in 6_0_close_in.sdc"
 }
 
-proc violators {kind} {
-  sta::redirect_string_begin
-  report_check_types -$kind -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  return $pins
-}
-proc eco_rules_report {when} {
+source $::env(RAE_SCRIPTS)/long_wires.tcl
+proc close_report {when} {
   utl::info FLW 1003 "$when: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
 }
-eco_rules_report "as read"
+close_report "as read"
 
 # The database as it was, to tell new, resized and moved cells afterwards.
 set masters {}
@@ -140,7 +126,7 @@ remove_fillers
 global_route -start_incremental
 
 # SLICE CLOCK OFFSETS
-# RAE_ECO_SLICE_DELAYS lists slices, each with a number of BUFx4 delay
+# RAE_CLOSE_SLICE_DELAYS lists slices, each with a number of BUFx4 delay
 # buffers (u_slice3:4, comma-separated: a value with spaces does not survive
 # make's passing of command-line variables to the flow's own sub-makes), put
 # ahead of the trunk buffer that drives the slice's clock pin, so
@@ -149,9 +135,9 @@ global_route -start_incremental
 # the slice's outputs to its inputs, and hold slack from its inputs to its
 # outputs. None by default.
 set slice_delays {}
-foreach entry [split [eco_margin RAE_ECO_SLICE_DELAYS ""] ","] {
+foreach entry [split [close_margin RAE_CLOSE_SLICE_DELAYS ""] ","] {
   if {![regexp {^(u_slice[0-3]):([1-9][0-9]*)$} $entry -> slice count]} {
-    utl::error FLW 1023 "unread entry '$entry' in RAE_ECO_SLICE_DELAYS"
+    utl::error FLW 1023 "unread entry '$entry' in RAE_CLOSE_SLICE_DELAYS"
   }
   lappend slice_delays $slice $count
 }
@@ -168,50 +154,20 @@ foreach {slice count} $slice_delays {
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -net [get_full_name [get_nets -of_objects $trunk_input]] -load_pins $trunk_input \
       -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-      -buffer_name eco_slice_delay -net_name eco_slice_delay
+      -buffer_name close_slice_delay -net_name close_slice_delay
   }
   utl::info FLW 1018 "$count delay buffers ahead of [get_full_name $trunk_cell], which clocks $slice"
 }
 
 # LONG TWO-PIN NETS
-# repair_design sizes its buffering on placement estimates of each wire, and
-# left one pin over the slew limit in rounds three and four:
-# u_merge/g_slice[2].g_buffer[2].g_quarter[1].u_gate.u_icg/ENA, 403.6 ps at
-# the end of top-18 and top-19, driven by a BUFx5 88 um away. Each pin over
-# the limit on the extraction that is the only load of its net gets a
-# BUFx6f halfway along first (with the estimates set up, insert_buffer
-# stopped on EST-0104 in the ECO stage, top-16).
-set long_wires 0
-foreach name [violators max_slew] {
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    continue
-  }
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $loads] != 1 || [llength $driver] != 1} {
-    continue
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set from [[sta::sta_to_db_inst [$driver instance]] getBBox]
-  set to [[sta::sta_to_db_inst [$pin instance]] getBBox]
-  set x [expr {([$from xMin] + [$to xMin]) / 2.0 / $dbu}]
-  set y [expr {([$from yMin] + [$to yMin]) / 2.0 / $dbu}]
-  insert_buffer -net [get_full_name $net] -load_pins $pin -buffer_cell BUFx6f_ASAP7_75t_L \
-    -location [list $x $y] -buffer_name eco_long_wire -net_name eco_long_wire
-  utl::info FLW 1027 [format "a BUFx6f at (%.1f, %.1f) ahead of %s" $x $y $name]
-  incr long_wires
-}
+# On the extraction, before the estimates are set up (long_wires.tcl).
+set long_wires [buffer_long_wires close_long_wire]
 
 # PARASITICS
-# Placement estimates, so that the nets that the ECO creates or changes get
+# Placement estimates, so that the nets that the stage creates or changes get
 # one; the extracted parasitics then replace them on every other net. Any
 # clock edit above is made first: with the estimates set up, insert_buffer
-# stopped on EST-0104 in the ECO stage (top-16).
+# stopped on EST-0104 in an earlier closure round (top-16).
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -246,9 +202,9 @@ proc worst_slack {kind} {
   set path [lindex [find_timing_paths -path_delay $kind -sort_by_slack] 0]
   return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
 }
-proc path_nets {kind margin} {
+proc path_nets {kind margin args} {
   set paths [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 \
-    -sort_by_slack -slack_max $margin]
+    -sort_by_slack -slack_max $margin {*}$args]
   set nets {}
   foreach path $paths {
     foreach point [get_property $path points] {
@@ -313,10 +269,43 @@ if {$hold_margin ne ""} {
   utl::info FLW 1019 [format "after the hold repair: worst hold %.1f ps, worst setup %.1f ps" \
     [worst_slack min] [worst_slack max]]
 }
+if {$boundary_margin ne ""} {
+  set slice_inputs {}
+  set slice_outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "rae_slice"} {
+      continue
+    }
+    foreach pin [get_pins [$inst getName]/*] {
+      set port [get_property $pin lib_pin_name]
+      if {$port in {clk VDD VSS}} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend slice_inputs $pin
+      } else {
+        lappend slice_outputs $pin
+      }
+    }
+  }
+  set released 0
+  foreach name [concat [path_nets min $boundary_margin -to $slice_inputs] \
+                       [path_nets min $boundary_margin -through $slice_outputs]] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      incr released
+    }
+  }
+  utl::info FLW 1028 "$released held nets released for the boundary hold repair"
+  repair_timing -hold -hold_margin $boundary_margin -setup_margin 0 -verbose
+  utl::info FLW 1029 [format "after the boundary hold repair: worst hold %.1f ps, worst setup %.1f ps" \
+    [worst_slack min] [worst_slack max]]
+}
 foreach net $held {
   $net setDoNotTouch 0
 }
-eco_rules_report "after the repair, new nets on placement estimates"
+close_report "after the repair, new nets on placement estimates"
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   utl::info FLW 1006 [format "after the repair, %s: setup %.1f ps, hold %.1f ps" $corner \
@@ -362,7 +351,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set unwired 0
-set handle [open $::env(RESULTS_DIR)/6_0_eco_unwire.txt w]
+set handle [open $::env(RESULTS_DIR)/6_0_close_unwire.txt w]
 dict for {name net} $touched {
   puts $handle $name
   set wire [$net getWire]
@@ -373,7 +362,7 @@ dict for {name net} $touched {
 }
 close $handle
 utl::info FLW 1007 "$new_cells new cells; [dict size $touched] nets touched, $unwired of them unwired"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_rules.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_close.rpt
 
-write_db $::env(RESULTS_DIR)/6_0_eco_edit.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_edit.sdc
+write_db $::env(RESULTS_DIR)/6_0_close_edit.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_close_edit.sdc
