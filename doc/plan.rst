@@ -196,16 +196,21 @@ Clocking
 
 - ``clk`` enters at the north centre. The top's tree is a trunk along the band
   to the four slice clock pins and the top's registers, balanced against the
-  routed slice's insertion delay as measured flat at each corner. Each slice
-  builds its own tree from its north pin. SRAM clock pins hang on the register
-  tree.
+  routed slice's insertion delay as measured flat at each corner. A slice
+  whose inputs keep less setup slack than its outputs is then clocked up to
+  four delay buffers later (floorplan notes, Clock trees). Each slice builds
+  its own tree from its north pin. SRAM clock pins hang on the register tree.
 - Slice timing views are written one corner per session from an SDC without
   ``set_driving_cell``, because the clock port's driving cell otherwise adds
-  about 25 ps to every arc and hides hold misses at the slice boundary. The
-  slice keeps about 6 ps of hold margin at its ports for flat timing. Each
+  about 25 ps to every arc and hides hold misses at the slice boundary. Each
   input's setup and hold in the views come from its own paths, the slow
-  view's at the transition that the top drives it with, which each view
-  gives as the input's ``max_transition`` (floorplan notes, Slice views).
+  view's at the slice input transition budget of 250 ps, which each view
+  gives as the input's ``max_transition`` (floorplan notes, Slice input
+  transitions and Slice views).
+- Hold at the slice boundary keeps 6 ps of margin in flat timing. The views
+  read boundary hold about 5 ps better than flat timing does, so the top's
+  closure stage repairs every hold path into or out of a slice to 12 ps
+  through the views (floorplan notes, Closure).
 - Clock gates are ``rae_clock_gate``, an ICG whose test enable is
   ``scan_en``, so every gated register shifts in mode ``shift``.
 - ``apb_pclk`` clocks only ``rae_apb``, the APB side of the register

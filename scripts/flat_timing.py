@@ -12,6 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts/flat_timing.tcl"
+BOUNDARY_HOLD_PS = 6.0
 
 
 def slice_instances(netlist):
@@ -131,6 +132,20 @@ def judge(result):
             faults.append(f"no {check} slack")
         elif slack < 0:
             faults.append(f"{check} WNS {slack:.1f} ps")
+    # The plan keeps 6 ps of hold at the slice boundary.
+    for name, text in figures.items():
+        if re.fullmatch(r"hold_(into|from)_.+_ps", name) and not text.startswith(">="):
+            slack = value(figures, name)
+            if slack is None:
+                faults.append(f"{name} unread: {text}")
+            elif slack < BOUNDARY_HOLD_PS:
+                faults.append(f"{name} {slack:.1f} ps, under the boundary's {BOUNDARY_HOLD_PS:.0f} ps")
+    if result["mode"] == "func":
+        unclocked = value(figures, "clock_unclocked_registers")
+        if unclocked is None:
+            faults.append("no clock arrivals")
+        elif unclocked > 0:
+            faults.append(f"{unclocked:.0f} registers without a clock arrival")
     return faults
 
 
@@ -188,11 +203,24 @@ def main():
                              for check in ("setup", "hold") for side in ("into", "from")))
 
     print()
+    print("Clock arrivals in ps at the registers, mode func: mean insertion, spread, slice mean minus top mean")
+    print(f"{'corner':<6} {'group':<10} {'registers':>9} {'insertion':>10} {'spread':>8} {'offset':>8}")
+    for result in results:
+        if result["mode"] != "func":
+            continue
+        figures = result["figures"]
+        for group in ["top"] + instances:
+            print(f"{result['corner']:<6} {group:<10} {show(figures, f'clock_{group}_registers'):>9} "
+                  f"{show(figures, f'clock_{group}_insertion_ps'):>10} {show(figures, f'clock_{group}_spread_ps'):>8} "
+                  f"{show(figures, f'clock_{group}_offset_ps'):>8}")
+
+    print()
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print("PASS flat timing: no negative setup or hold slack, every loaded net annotated")
+    print(f"PASS flat timing: no negative setup or hold slack, {BOUNDARY_HOLD_PS:.0f} ps of hold at the slice boundary, "
+          "every register clocked, every loaded net annotated")
     return 0
 
 

@@ -226,5 +226,57 @@ foreach {side check} {max setup min hold} {
   stamp boundary_$check
 }
 
+# CLOCK ARRIVALS
+# Latest rising arrival of clk at every register's clock pin, for the top's
+# own registers and for each slice's, in mode func: insertion delay (mean),
+# spread, and each slice's mean against the top's. Registers of apb_pclk are
+# counted apart.
+if {$mode eq "func"} {
+  set arrivals {}
+  set unclocked 0
+  set other_clock 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {![llength $clocks]} {
+      incr unclocked
+      continue
+    }
+    if {"clk" ni $clocks} {
+      incr other_clock
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      incr unclocked
+      continue
+    }
+    dict lappend arrivals [owner $pin] $arrival
+  }
+  figure clock_unclocked_registers $unclocked
+  figure clock_other_registers $other_clock
+  foreach group [concat top $slices] {
+    if {![dict exists $arrivals $group]} {
+      figure clock_${group}_registers 0
+      continue
+    }
+    set values [dict get $arrivals $group]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $group $mean
+    figure clock_${group}_registers [llength $values]
+    figure clock_${group}_insertion_ps [format %.1f $mean]
+    figure clock_${group}_spread_ps [format %.1f [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  }
+  foreach slice $slices {
+    if {[dict exists $means $slice] && [dict exists $means top]} {
+      figure clock_${slice}_offset_ps [format %.1f [expr {[dict get $means $slice] - [dict get $means top]}]]
+    }
+  }
+  stamp clocks
+}
+
 close $summary
 puts "FLAT TIMING DONE $corner $mode"

@@ -292,20 +292,22 @@ repair_timing_helper -max_buffer_percent 100
 # A slice whose input paths keep less setup slack after the repair than its
 # output paths is clocked later, by delay buffers ahead of the trunk buffer
 # over its pin, so that the two sides share the slack. Each buffer moves the
-# slice by about 26 ps at WC and 13 ps at BC, and the top's hold repair
-# after global routing pays for the inputs' hold. Run top-18 needed four for
-# u_slice3 once the slice's views read its inputs' own paths; at most four
-# are put in front of a slice.
-proc slice_setup_slack {slice direction} {
+# slice by about 26 ps at WC and 13 ps at BC, and takes as much hold slack
+# at BC from its inputs, so the count also leaves the inputs 10 ps of hold
+# at BC: run top-18 read only +3.4 ps of hold into u_slice0, and a delay
+# there would have cost a hold buffer on each of its late inputs. Top-18
+# needed four for u_slice3 once the slice's views read its inputs' own
+# paths; at most four are put in front of a slice.
+proc slice_slack {slice direction kind args} {
   set pins [get_pins $slice/* -filter "direction == $direction"]
   set pins [lsearch -all -inline -not -glob [lmap pin $pins {get_full_name $pin}] $slice/clk]
   if {$direction eq "input"} {
-    set path [lindex [find_timing_paths -to [get_pins $pins] -path_delay max -sort_by_slack] 0]
+    set path [lindex [find_timing_paths -to [get_pins $pins] -path_delay $kind -sort_by_slack {*}$args] 0]
   } else {
-    set path [lindex [find_timing_paths -through [get_pins $pins] -path_delay max -sort_by_slack] 0]
+    set path [lindex [find_timing_paths -through [get_pins $pins] -path_delay $kind -sort_by_slack {*}$args] 0]
   }
   if {$path eq ""} {
-    utl::error FLW 957 "no setup path at the ${direction}s of $slice"
+    utl::error FLW 957 "no $kind path at the ${direction}s of $slice"
   }
   return [get_property $path slack]
 }
@@ -315,11 +317,14 @@ set offset_buffers 0
 foreach entry [concat $west $east] {
   set pin [lindex $entry 1]
   set slice [get_full_name [$pin instance]]
-  set inputs [slice_setup_slack $slice input]
-  set outputs [slice_setup_slack $slice output]
-  set count [expr {min(4, max(0, int(floor(($outputs - $inputs) / 2.0 / 26.0))))}]
-  puts $offsets [format "%s setup at WC: inputs %.1f ps, outputs %.1f ps; %d delay buffers" $slice $inputs $outputs $count]
-  utl::info FLW 958 [format "%s setup at WC: inputs %.1f ps, outputs %.1f ps; %d delay buffers" $slice $inputs $outputs $count]
+  set inputs [slice_slack $slice input max]
+  set outputs [slice_slack $slice output max]
+  set hold [slice_slack $slice input min -scenes BC]
+  set count [expr {min(4, max(0, int(floor(($outputs - $inputs) / 2.0 / 26.0))), max(0, int(floor(($hold - 10.0) / 13.0))))}]
+  set line [format "%s: setup at WC inputs %.1f ps, outputs %.1f ps; hold at BC inputs %.1f ps; %d delay buffers" \
+    $slice $inputs $outputs $hold $count]
+  puts $offsets $line
+  utl::info FLW 958 $line
   if {$count == 0} {
     continue
   }
@@ -335,8 +340,8 @@ if {$offset_buffers > 0} {
   repair_timing_helper -max_buffer_percent 100
   foreach entry [concat $west $east] {
     set slice [get_full_name [[lindex $entry 1] instance]]
-    puts $offsets [format "%s after the offsets: inputs %.1f ps, outputs %.1f ps" $slice \
-      [slice_setup_slack $slice input] [slice_setup_slack $slice output]]
+    puts $offsets [format "%s after the offsets: setup at WC inputs %.1f ps, outputs %.1f ps; hold at BC inputs %.1f ps" \
+      $slice [slice_slack $slice input max] [slice_slack $slice output max] [slice_slack $slice input min -scenes BC]]
   }
 }
 close $offsets
