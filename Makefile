@@ -54,7 +54,8 @@ early-top:
 
 # SIGN-OFF
 # Revision A (the frozen RTL) is rebuilt to GDS and views, both levels are
-# signed off, and the own checks run on the final databases. Every stage
+# signed off, the own checks run on the final databases, and the hand-off
+# views are written (flow/handoff.mk). Every stage
 # runs even after one has failed, and each stage's time and peak memory go
 # to build/stages.tsv. A run stopped part-way goes on from its last finished
 # stage in the same build folder: the flow resumes by itself, and a sign-off
@@ -93,6 +94,7 @@ signoff-base:
 	    $(MAKE) $$check SLVT_TOP_DB=$(TOP_SIGNED)/6_final.odb TOP_SCAN_NETLIST=$(TOP_SIGNED)/6_final.odb || \
 	    { echo "FAIL $$check"; status=1; }; \
 	done; \
+	$(STAGE) handoff -- $(MAKE) -f flow/flow.mk handoff-slice handoff-top || status=1; \
 	exit $$status
 
 # Utilization, channels, pins and macros of the final databases, as checked at placement.
