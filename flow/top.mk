@@ -80,10 +80,12 @@ top-final: top-route
 top-gds: top-final
 
 # CLOSURE
-# One stage on the routed top, in a variant of its own (top_close.tcl): nets
-# near or over a design rule, the data nets of setup and hold paths under
-# their margins, and hold paths across the slice boundary under theirs, are
-# repaired on extracted parasitics, and only they are routed again, over
+# One stage on the routed top, in a variant of its own (top_close.tcl): port
+# registers, the slice reset register and clock pins over 45 ps at TC are
+# mended, and nets near or over a design rule, the data nets of setup and
+# hold paths under their margins, and hold paths across the slice boundary
+# under theirs, are repaired on extracted parasitics; only the nets touched
+# are routed again, over
 # every other wire (top_close_route.tcl). When that route stops on a pin
 # without an access point (DRT-1231), the pin's net loses its wire too and
 # the route starts again, up to TOP_CLOSE_ATTEMPTS times. The pins so found

@@ -1,9 +1,13 @@
 # CLOSURE ON THE ROUTED TOP
 # One stage on the routed and filled top (6_0_close_in.odb, a copy of the
-# fill database), with its extracted parasitics: the nets near or over a
-# slew or capacitance limit, the data nets of the setup and hold paths under
-# their margins, and the hold paths across the slice boundary under theirs
-# are repaired; every other net is held and keeps its wire. A whole detailed
+# fill database), with its extracted parasitics. Port registers far from
+# the mean clock arrival get a delay buffer, a slice reset register off the
+# mean moves to a leaf near it, clock pins over the slew target get leaf
+# buffers of their own (as the first ECO round did on top-13), and then the
+# nets near or over a slew or capacitance limit, the data nets of the setup
+# and hold paths under their margins, and the hold paths across the slice
+# boundary under theirs are repaired; every other net is held and keeps its
+# wire. A whole detailed
 # route from the guides moved each net by up to ~50 ps on this top (top-13,
 # top-16), more than the hold margin at FF can take. The edits are made here;
 # the detailed route over the kept wires runs in a session of its own
@@ -125,39 +129,233 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# SLICE CLOCK OFFSETS
-# RAE_CLOSE_SLICE_DELAYS lists slices, each with a number of BUFx4 delay
-# buffers (u_slice3:4, comma-separated: a value with spaces does not survive
-# make's passing of command-line variables to the flow's own sub-makes), put
-# ahead of the trunk buffer that drives the slice's clock pin, so
-# that the slice's registers are clocked later than the top's: each adds
-# about 26 ps at WC and 13 ps at BC (top-16). That moves setup slack from
-# the slice's outputs to its inputs, and hold slack from its inputs to its
-# outputs. None by default.
-set slice_delays {}
-foreach entry [split [close_margin RAE_CLOSE_SLICE_DELAYS ""] ","] {
-  if {![regexp {^(u_slice[0-3]):([1-9][0-9]*)$} $entry -> slice count]} {
-    utl::error FLW 1023 "unread entry '$entry' in RAE_CLOSE_SLICE_DELAYS"
-  }
-  lappend slice_delays $slice $count
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
-foreach {slice count} $slice_delays {
-  set pin [get_pins $slice/clk]
-  set trunk [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $trunk] != 1} {
-    utl::error FLW 1017 "the clock net of $slice has [llength $trunk] drivers"
-  }
-  set trunk_cell [get_cells -of_objects $trunk]
-  set trunk_input [get_pins -of_objects $trunk_cell -filter "direction == input"]
-  set box [[sta::sta_to_db_inst $trunk_cell] getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -net [get_full_name [get_nets -of_objects $trunk_input]] -load_pins $trunk_input \
-      -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-      -buffer_name close_slice_delay -net_name close_slice_delay
-  }
-  utl::info FLW 1018 "$count delay buffers ahead of [get_full_name $trunk_cell], which clocks $slice"
+
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+
+proc clock_iterm {pin} {
+  return [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+}
+
+proc pin_slew {pin scenes} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [$vertex slew_scenes_string $rf $scenes max 0 3]
+      if {![string is double -strict $slew]} {
+        utl::error FLW 1030 "unparsed slew '$slew' at [get_full_name $pin]"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+# Nets whose pins the stage changes without a new, resized or moved cell on
+# them; their wires are taken off with the others.
+set moved_pin_nets {}
+set clock_slew_target [close_margin RAE_CLOSE_CLOCK_SLEW 45.0]
+
+# PORT REGISTERS
+# Sign-off holds each register on a port path to 5% of the period (55.6 ps)
+# from the mean clock arrival at every corner. A port register more than the
+# window below before the mean at some corner, and not late at any, gets a
+# buffer ahead of its clock pin (one for the early registers of each leaf
+# net). On top-10's routed database the early ones were the line-write
+# outputs, 60 to 63 ps early at SS; a BUFx4 there adds about 20 ps at SS.
+# The window leaves room for the clock nets that the stage reroutes.
+source /opt/signoff/sdc.tcl
+set port_window 45.0
+set port_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk apb_pclk scan_en test_mode}} {
+    lappend port_inputs $port
+  }
+}
+array unset ::rae_port_register
+foreach cell [concat [get_fanout -from $port_inputs -flat -only_cells -endpoints_only] \
+                [get_fanin -to [all_outputs] -flat -only_cells -startpoints_only]] {
+  set ::rae_port_register([get_full_name $cell]) 1
+}
+proc port_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set result {}
+  dict for {pin corners} $pins {
+    if {![info exists ::rae_port_register([get_full_name [$pin instance]])]} {
+      continue
+    }
+    set offsets {}
+    dict for {corner time} $corners {
+      lappend offsets [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+    }
+    dict set result $pin $offsets
+  }
+  return $result
+}
+set early {}
+set late 0
+set worst 0.0
+dict for {pin offsets} [port_offsets] {
+  set low [tcl::mathfunc::min {*}$offsets]
+  set high [tcl::mathfunc::max {*}$offsets]
+  set worst [expr {max($worst, -$low, $high)}]
+  if {$low < -$port_window && $high < $port_window - 25.0} {
+    dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+  } elseif {$high > $port_window} {
+    incr late
+  }
+}
+utl::info FLW 944 [format "port registers %.1f ps from the mean at worst; %d leaf nets with early ones, %d late ones" \
+  $worst [dict size $early] $late]
+dict for {net pins} $early {
+  set box [[sta::sta_to_db_inst [[lindex $pins 0] instance]] getBBox]
+  insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+    -buffer_name close_port_delay -net_name close_port_delay
+}
+
+# SLICE RESET
+# The core reset synchronizer's output register launches into every slice's
+# rst_n, whose budget in the slice's constraints counts from the mean clock
+# arrival, as from a band register. Flat timing of top-10 with slice-8 read
+# -102.3 ps of setup at SS into u_slice0, with that register clocked 148 ps
+# after the mean (leaf net clknet_leaf_48_clk_regs), while the slice's view
+# (a scalar setup of 94 ps at rst_n at WC, where the flat path through the
+# slice's reset buffers needs about 200) let the top's own timing pass. A
+# register that drives a slice's rst_n and is clocked more than 10 ps from
+# the mean at some corner moves to the leaf net of the nearest register
+# within 30 um that is within 10 ps of the mean at every corner and behind
+# the same clock gate.
+proc clock_gate {net} {
+  if {[info exists ::rae_gate($net)]} {
+    return $::rae_gate($net)
+  }
+  set gate ""
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+  if {$driver ne ""} {
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set gate [get_full_name $cell]
+    } else {
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set gate [clock_gate [get_full_name [get_nets -of_objects [lindex $input 0]]]]
+    }
+  }
+  set ::rae_gate($net) $gate
+  return $gate
+}
+set reset_registers {}
+foreach cell [get_fanin -to [get_pins u_slice*/rst_n] -flat -only_cells -startpoints_only] {
+  dict set reset_registers [get_full_name $cell] 1
+}
+lassign [::clock_arrival::measure clk] name pins means
+set near_mean {}
+set off_mean {}
+dict for {pin corners} $pins {
+  set offset 0.0
+  dict for {corner time} $corners {
+    set offset [expr {max($offset, abs([sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]))}]
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set entry [list $pin $net [clock_gate $net] {*}[pin_location $pin]]
+  if {$offset <= 10.0} {
+    lappend near_mean $entry
+  } elseif {[dict exists $reset_registers [get_full_name [$pin instance]]]} {
+    lappend off_mean [concat $entry [list $offset]]
+  }
+}
+foreach entry $off_mean {
+  lassign $entry pin net gate x y offset
+  set best ""
+  set best_distance 30.0
+  foreach target $near_mean {
+    lassign $target other other_net other_gate other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$other_gate eq $gate && $other_net ne $net && $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 949 [format "%s, %.1f ps from the mean, has no register near the mean within 30 um" \
+      [get_full_name $pin] $offset]
+    continue
+  }
+  set iterm [clock_iterm $pin]
+  set old_net [$iterm getNet]
+  set new_net [[clock_iterm $best] getNet]
+  $iterm disconnect
+  $iterm connect $new_net
+  lappend moved_pin_nets $old_net $new_net
+  utl::info FLW 950 [format "%s, %.1f ps from the mean, moved from %s to %s (%.1f um away)" \
+    [get_full_name $pin] $offset $net [$new_net getName] $best_distance]
+}
+
+# CLOCK-PIN SLEW
+# Sign-off holds every clock pin to 60 ps at the typical corner; on top-10
+# the final stage's threshold swaps had left 20 pins over it on two long
+# leaf nets. Their slew is the wire's, so the pins over a target of 45 ps are grouped
+# by place (within 20 um of a group's centre), and each group away from the
+# leaf driver gets a BUFx12 of its own at its centre, driven from the leaf
+# net, as at global routing. Those sinks are then clocked one buffer later,
+# and less the long wire; the repairs below follow.
+array set slew_keys [list -scenes TC]
+set slew_scenes [sta::parse_scenes_or_all slew_keys]
+sta::worst_slack_scene [sta::find_scene TC] max
+set over {}
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+  set slew [pin_slew $pin $slew_scenes]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $clock_slew_target} {
+    dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+utl::info FLW 945 [format "clock-pin slew at TC: worst %.1f ps, %d nets with pins over %.0f ps" $worst [dict size $over] $clock_slew_target]
+set added 0
+dict for {name pins} $over {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  set groups {}
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] members sum_x sum_y
+      set n [llength $members]
+      if {abs($sum_x / $n - $x) + abs($sum_y / $n - $y) <= 20.0} {
+        lset groups $i [list [concat $members [list $pin]] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $pin] $x $y]
+    }
+  }
+  foreach group $groups {
+    lassign $group members sum_x sum_y
+    set n [llength $members]
+    set x [expr {$sum_x / $n}]
+    set y [expr {$sum_y / $n}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 10.0} {
+      continue
+    }
+    insert_buffer -net $net -load_pins $members -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name close_clock_slew -net_name close_clock_slew
+    incr added
+  }
+}
+utl::info FLW 946 "$added leaf buffers added for clock-pin slew"
 
 # LONG TWO-PIN NETS
 # On the extraction, before the estimates are set up (long_wires.tcl).
@@ -349,6 +547,9 @@ foreach inst [[ord::get_db_block] getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $moved_pin_nets {
+  dict set touched [$net getName] $net
 }
 set unwired 0
 set handle [open $::env(RESULTS_DIR)/6_0_close_unwire.txt w]
