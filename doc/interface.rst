@@ -9,6 +9,12 @@ arrival order. This note gives what is seen at the pins of ``rae_top`` and
 from. The plan (the specification's architecture part) gives the pipeline,
 floorplan and clocking.
 
+The engine ships in two revisions, told apart by the revision field of
+``ID``. The sections up to Slice ports describe revision A. Revision B
+changes the slice's admission and the sender's credit rule, and adds a
+non-finite line flag at the top. Section `Revision B`_ gives every point in
+which it differs, and everything else binds both revisions.
+
 Clocks, resets and modes
 ------------------------
 
@@ -233,7 +239,8 @@ Credits and flow control
 Sender rules
 ------------
 
-The base revision relies on the sender keeping these rules:
+Revision A relies on the sender keeping these rules. Revision B replaces
+rule 1 and drops rule 5 (see `Sender rules of revision B`_).
 
 1. Credits, as above.
 2. An origin sends at most one contribution to a line. It may send to the
@@ -428,7 +435,7 @@ reset walk, a command value other than 1 or 2, or a sequence-table index of
      - a fragment is dropped as a reuse
    * - 4
      - reserved
-     - reads 0; kept for the non-finite line flag of the next stepping
+     - reads 0 in revision A; ``NONFINITE`` in revision B
 
 ``irq`` is high while any cause is both set and enabled, delayed by the
 synchronizer into the ``apb_pclk`` domain (at most three ``apb_pclk``
@@ -561,3 +568,168 @@ The slice takes no configuration input in the base revision. Its four line
 beats leave on consecutive cycles while it holds a line credit. The top
 registers ``in_stall`` once in the band and holds at T4, so two ``in_valid``
 words can arrive after ``in_stall`` rises. The slice allows for four.
+
+Revision B
+----------
+
+Revision B is made of two changes to the routed databases. In the slice,
+the last four of the 64 reorder slots are held back for fragments that are
+next in canonical order for their line (ECO 1). At the top, a sticky flag
+records every line written with an infinity or a NaN (ECO 2). Pins, formats,
+latency and throughput are those of revision A.
+
+A fragment is *next* when its origin equals its line's next-origin pointer,
+or is 0 when its line has no entry in the slice. A fragment is *ready* when
+every lower origin of its line has been sent. Next is what the slice sees,
+ready is what the sender knows. A contribution counts as sent for this
+purpose when it will pass the sequence and group checks.
+
+Admission
+~~~~~~~~~
+
+A slice admits a fragment that is not next only while fewer than 60 of its
+slots are in use, and a next fragment while any slot is free. A fragment
+that is not admitted goes back to the tail of the lookup order with its
+credit held, and the fragments behind it go ahead. It is looked up again
+in turn and admitted once it has become next or fewer than 60 slots are in
+use. At most 60 slots therefore hold fragments that are not next.
+
+Everything else at the slice stays as in revision A. The reuse check comes
+before admission, so a reuse is dropped whatever the slot count. A credit
+comes back for each freed slot and each drop, so a slice still has 64
+credits. ``in_stall`` and ``frag_ready`` follow the ingress queue as
+before. ``SLICE_STATUS`` reads more than 60 slots in use only while next
+fragments fill the slots above 60.
+
+Sender rules of revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rule 1 becomes the following. The sender holds 64 credits per slice, set
+when ``rst_n`` rises, and handles ``credit_return`` as in revision A. A
+fragment for slice *s* may be sent only while the sender holds a credit of
+*s*, and takes one. While it holds four or fewer credits of *s*, it may send
+to *s* only a fragment that is ready, or one that the sequence or group
+check will drop.
+
+Rules 2 to 4 stay as in revision A, and rule 5 does not apply. The
+guarantee is that no slice stalls for good. While the sender keeps these
+rules and ``lw_ready`` does not stay low, every line whose contributions
+have all been sent is written on ``lw``.
+
+The reason is short. A fragment that is not ready can only be sent while the
+sender holds five credits or more, so at most 60 credits of a slice are held
+by fragments that were not ready when sent. When the engine holds all 64, at
+least four of them are ready, and the next origin of each one's line is held
+too. That fragment is admitted, into a held-back slot if need be, and
+combined, and its credit comes back. While the sender holds a credit, the
+next origin of every waiting line is ready and can be sent.
+
+The guarantee therefore rests on this rule. The held-back slots make sure,
+whatever the sender does, that fragments which are not next never hold
+more than 60 slots. A sender that keeps these rules also keeps rule 5 of
+revision A, so it may drive either revision. A sender that keeps the rules
+of revision A (rule 5 included) also works with revision B. Rule 4 stays
+necessary in both. Without it, line entries held by lines that wait for
+unsent origins can leave the ready fragments of a new line waiting for
+good.
+
+Non-finite line flag
+~~~~~~~~~~~~~~~~~~~~
+
+The flag is cause 4 of ``INT_STATUS``, named ``NONFINITE``. It is set when a
+line is taken on ``lw`` (``lw_valid`` and ``lw_ready`` high at a rising edge)
+and any of its 16 elements has all ones in its exponent field (bits
+[30:23]), that is, an infinity or a NaN as written on ``lw``. For a line
+taken at edge E the flag is set at edge E + 1, the edge at which
+``CNT_LINES`` counts the line, and it drives ``irq`` like the other causes.
+
+.. list-table:: Register changes in revision B
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - change
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5241_02nn
+     - [15:8] revision 2
+   * - 0x008
+     - ``INT_STATUS``
+     - W1C
+     - 0
+     - [4] ``NONFINITE``
+   * - 0x00C
+     - ``INT_ENABLE``
+     - RW
+     - 0
+     - bits [4:0], bit 4 enables ``NONFINITE``
+
+Writing 1 to bit 4 of ``INT_STATUS`` clears the flag. As for every cause, a
+set and a clear in the same ``clk`` cycle leave it set. The core performs
+the clearing write at one ``clk`` edge C, inside the APB access. A line
+taken at edge C - 1 or later leaves the flag set, and one taken at C - 2 or
+earlier is cleared with it.
+
+.. list-table:: The flag across resets
+   :header-rows: 1
+
+   * - reset
+     - effect on the flag
+   * - ``rst_n`` alone
+     - ``NONFINITE`` and its enable clear with the core domain, including a
+       flag set by a line taken in the edges before the core domain enters
+       reset. No line is taken after that until the walk ends.
+   * - ``apb_presetn`` alone
+     - the flag and its enable keep their values, and lines taken during the
+       reset set the flag. ``irq`` is low during the reset and follows the
+       flag again at most six ``apb_pclk`` cycles after ``apb_presetn``
+       rises. A clearing write cut by the reset takes effect or is lost, as
+       for any write.
+   * - both
+     - the flag and its enable clear, ``irq`` is low
+
+Ordering in revision B
+~~~~~~~~~~~~~~~~~~~~~~
+
+These rows add to the table of section `Ordering`_, which binds both
+revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a fragment that is not next, looked up while 60 or more slots are
+       in use
+     - not admitted, credit held, back to the tail of the lookup order.
+       Fragments behind it go ahead.
+   * - a next fragment and the last free slots
+     - admitted while any slot is free
+   * - a slot freed in the cycle of a lookup
+     - still counted as in use in that cycle
+   * - a fragment looked up while the origin below it is being picked
+     - counts as next
+   * - a ready fragment that is not yet next, looked up while 60 or more
+       slots are in use
+     - waits in the ingress queue until it is next or fewer than 60 slots
+       are in use. Its credit comes back once it has been combined.
+   * - two contributions of one origin to one line, the first not admitted
+       for a held-back slot (rule 2 broken)
+     - exactly one is added and the other is a reuse drop, and which one is
+       free
+   * - a clearing write of ``NONFINITE`` and a non-finite line taken on
+       ``lw`` during the access
+     - the flag reads 1 or 0 after the access (order free). It is set when
+       the line was taken at edge C - 1 or later, as above. A line taken
+       after ``apb_pready`` always leaves it set.
+   * - a non-finite line taken while ``apb_presetn`` is low
+     - the flag is set, and ``irq`` rises after the APB reset if the cause is
+       enabled
+   * - a non-finite line on ``lw`` when ``rst_n`` falls
+     - taken or lost as in revision A, and the flag is clear after the reset
+       either way
+   * - a write of ``INT_ENABLE`` bit 4 and a set of the flag
+     - independent, and ``irq`` follows the new enable

@@ -8,7 +8,8 @@ credits, and the APB-to-core handshake under both resets. ``model/pipeline.m``
 follows one slice cycle by cycle from the ingress queue to the drain, with
 the tables, bypasses and stalls of the slice microarchitecture notes. Both
 run under rumur (Debian package ``rumur``) and are sized at the smallest
-point at which requests collide.
+point at which requests collide. Both carry revision B behind a switch
+(``REVISION_B``, false by default), described in section `Revision B`_.
 
 ``make model`` installs rumur if it is missing, generates C for every run,
 compiles it with ``cc -O2 -mcx16 -pthread``, and runs each verifier with three
@@ -16,8 +17,10 @@ threads and a limit of 300 s. Generated files and logs go to ``build/model``.
 The target fails when a model that must pass reports an error, a deadlock,
 an unmet cover or a liveness failure, or runs past the limit. It also runs
 every known failure listed below and fails unless the verifier reports that
-failure, so a check that stops firing is noticed. The whole target takes
-about eight minutes and is not part of CI.
+failure, so a check that stops firing is noticed. The known failures marked
+below run on one thread, so that the verifier reports its shortest trace in
+every run. The whole target took 13 minutes 20 seconds in our last run, on a
+machine that was also routing, and is not part of CI.
 
 Runs
 ----
@@ -33,32 +36,62 @@ Runs
      - 2 origins, 3 line addresses, 2 line entries, 2 slots and credits,
        sequences mod 4, one core reset and one APB reset
      - 4,192,000
-     - 94 s
+     - 78 s
    * - ``pipeline``
      - ``BEATS`` = 4, 2 origins, 3 line addresses (one with a single
        contributor), 2 line entries, 3 slots, queue of 3, 1 drain buffer,
        1 line credit
      - 2,561,090
-     - 74 s
+     - 67 s
    * - ``pipeline_beats2``
      - as ``pipeline`` with ``BEATS`` = 2
      - 1,941,466
-     - 61 s
+     - 56 s
    * - ``pipeline_liveness``
      - as ``pipeline`` with 2 slots and full liveness
      - 415,562
-     - 64 s
+     - 50 s
+   * - ``protocol_b``
+     - as ``protocol`` in revision B, sender rule 5 off, 1 of the 2 slots
+       held back
+     - 3,635,488
+     - 71 s
+   * - ``protocol_b_three``
+     - revision B, rule 5 off, 3 slots with 1 held back, 3 line entries, no
+       resets, sequences mod 2
+     - 1,686,736
+     - 58 s
+   * - ``protocol_b_sender_on_a``
+     - as ``protocol_b`` with the slice's reservation off (revision A slice)
+     - 3,656,608
+     - 67 s
+   * - ``protocol_a_sender_on_b``
+     - revision B slice, sender rule 5 kept and no split (revision A sender)
+     - 3,839,296
+     - 75 s
+   * - ``pipeline_b``
+     - as ``pipeline`` in revision B, rule 5 off, 1 of the 3 slots held back
+     - 1,874,658
+     - 46 s
+   * - ``pipeline_b_liveness``
+     - as ``pipeline_b`` with 2 slots (1 held back) and full liveness
+     - 326,578
+     - 35 s
 
-Times are the verifiers' own, with three threads, and vary by about 20%
-between runs. All four pass. Every cover
+Times are the verifiers' own, with three threads, from one run of
+``make model``. They vary by about 20% between runs and with the load of the
+machine. All ten pass. Every cover
 point in the models is reached, so the runs include duplicates at both ends
 of the window, gaps, group and reuse drops, a sequence wrap, credit pulses
 while ``rst_n`` is low, an access ended by the core reset before and after
 the core acted, a descriptor write refused during the walk, the core acting
 while the APB side is in reset, a word refused for lack of a line entry, a
 line entry reused while its previous line still has a write pending, reads
-taking the write buffer, forwarding from the queue, and re-picks at age 4 and
-at the settle age.
+taking the write buffer, forwarding from the queue, re-picks at age 4 and
+at the settle age, and in revision B a fragment refused a held-back slot and
+a next fragment taking one. Runs cut down for time drop the covers they
+cannot reach (resets in ``protocol_b_three``, line-entry refusals at two
+slots).
 
 Protocol model
 --------------
@@ -152,15 +185,15 @@ refused, so the refusal loop is covered by the stall check only.
 
 The model leaves out ``BEATS`` = 3, the four-word margin of ``in_stall``
 (a word is sent only when the queue has a free entry), the top's three line
-buffers (one drain buffer and one line credit), NaN handling, and the
-deadlock-avoidance revision.
+buffers (one drain buffer and one line credit), and NaN handling.
 
 Known failures
 --------------
 
 Each switch below removes one rule, and the verifier must then report the
 failure that the rule prevents. The traces are from one run, in short form.
-With three threads a later run can report an equivalent trace. In the
+With three threads a later run can report an equivalent trace, and runs
+marked "one thread" report the same trace every time. In the
 pipeline traces, ``A0`` is origin 0 of line A arriving at the slice, and
 ``pick`` is the cycle in which S3 chooses. C has a single contributor.
 
@@ -185,12 +218,15 @@ pipeline traces, ``A0`` is origin 0 of line A arriving at the slice, and
        never be sent.
      - deadlock
      - bench ``stall``
-   * - ``protocol_core_reset`` (minimum core reset not seen by the APB side)
-     - ``rst_n`` falls and rises before the APB side's copy asserts. A
-       descriptor write starts while the core domain is still in reset. The
-       core sees the request rise during its reset, never acts, and the
-       access never ends.
-     - deadlock
+   * - ``protocol_core_reset`` (minimum core reset not seen by the APB side,
+       one thread)
+     - ``rst_n`` falls. A descriptor write starts before either domain sees
+       the reset, and the core performs it and raises the acknowledge. The
+       core domain enters reset, which clears the descriptor, and ``rst_n``
+       rises before the APB side's copy asserts. After the walk the APB side
+       takes the acknowledge and ends the write without an error, although
+       the descriptor reads 0.
+     - descriptor write acknowledged but not done
      - ``reset_sweep`` (R3)
    * - ``protocol_copy_release`` (APB copy may release first)
      - A write waiting during a core reset ends with ``apb_pslverr``. The APB
@@ -205,7 +241,8 @@ pipeline traces, ``A0`` is origin 0 of line A arriving at the slice, and
        starts, and the APB side takes the acknowledge of write 1 as its own.
      - acknowledge of another access
      - ``reset_sweep``, APB reset part
-   * - ``protocol_request_low`` (core need not see the request low)
+   * - ``protocol_request_low`` (core need not see the request low, one
+       thread)
      - Write 1 reaches the core, the APB reset passes before the core sees
        the request fall, the core then performs write 1, write 2 starts and
        takes its acknowledge.
@@ -258,6 +295,29 @@ pipeline traces, ``A0`` is origin 0 of line A arriving at the slice, and
        line B. The first B0 is later dropped as a reuse.
      - fragment admitted
      - bench ``stall``, part 3
+   * - ``protocol_b_split`` (revision B, rule 5 off, no credit split, one
+       thread)
+     - Descriptor written with count 2. A1 is sent, then B1 on the last
+       credit although it is not ready. A1 takes the one unreserved slot.
+       B1 is not next and is held back, and goes round the lookup loop for
+       good. The sender holds no credit, so A0 and B0 can never be sent.
+     - deadlock
+     - ``stall``, revision B part 1
+   * - ``protocol_b_rule4`` (revision B, rule 5 and rule 4 off, one thread)
+     - Descriptor written with count 2. A0 is sent and added, and its credit
+       comes back. B1 is sent, then C0 (ready) on the last credit. B1 opens
+       the second line entry and takes the unreserved slot. C0 finds no line
+       entry and goes round the lookup loop. The sender holds no credit, so
+       A1 and B0 can never be sent.
+     - deadlock
+     - ``stall``, revision B part 2
+   * - ``pipeline_b_split`` (revision B, rule 5 off, no credit split, 2
+       slots, one thread)
+     - A1 1, B1 2. A1 is admitted to the unreserved slot in cycle 2, and B1
+       is held back in cycle 3 and in every cycle after. No credit is left,
+       so A0 and B0 cannot be sent.
+     - stall check
+     - ``stall``, revision B part 1
 
 The rules 4 and 5 stall is the known limitation of the base revision. The
 bench's ``stall`` run covers it in three parts. With rule 5 broken on one
@@ -277,7 +337,129 @@ Taking the refusal loop out of the base revision (the head of the queue
 blocks until it is admitted) gives no failure under the sender rules. With
 rule 4 kept no word is ever refused, and with the widened rule of the model
 the words of older lines are always ahead. The loop matters once slots can
-be refused, in the deadlock-avoidance revision.
+be refused, in revision B.
+
+Revision B
+----------
+
+Both models take revision B from one switch, ``REVISION_B``, and each run
+also turns sender rule 5 off. The slice holds back ``RESERVED`` = 1 slot of
+the model's two or three for fragments that are next, and the sender's last
+``RESERVED`` credits go only to fragments that are ready (every lower
+origin of the line sent). In the protocol model fragments that the sequence
+or group check drops are free of the split, as the interface specification
+allows. Two switches take either half away (``SLICE_RESERVES``,
+``KEEP_CREDIT_SPLIT``). Admission compares the slot count at the start of
+the lookup, as the RTL does, and an invariant holds the slots that are not
+next to ``SLOTS`` - ``RESERVED``. The pipeline model classifies next with the
+pick-register bypass, exactly like ``admit_ready``, and a word held back for
+a slot does not keep its line's order among refused words.
+
+The models are cut down in these ways:
+
+- The model holds back one slot, not four, and the sender keeps one credit
+  for ready fragments. The rule is a count compare, so one slot exercises
+  the same decision.
+- ``protocol_b_three`` (two unreserved slots) has no resets and sequences
+  mod 2, so it leaves out gaps. With resets it ran past ten minutes at more
+  than 56 million states, and with resets and sequences mod 2 its liveness
+  proof ran past five. Resets and gaps under revision B are checked by
+  ``protocol_b`` at two slots.
+- Revision B is not run at ``BEATS`` = 2. The admission decision does not
+  depend on the beat count.
+- Two waiting copies of one contribution (rule 2 broken behind a held-back
+  fragment) need three origins, because with two origins the sender sends a
+  second copy only while origin 0 is missing, and then the first copy is
+  never held back. The protocol model lets whichever copy is looked up first
+  be added, which is the outcome the specification leaves free, but it has
+  no cover for the case. The bench covers it.
+- The non-finite flag of revision B is register logic on the existing APB
+  handshake and is not modelled. The top microarchitecture notes list its
+  bench checks.
+
+What the runs show:
+
+- With the split and the reservation, no line stalls (``protocol_b``,
+  ``protocol_b_three``, ``pipeline_b``, ``pipeline_b_liveness``), and the
+  ordering and data checks hold.
+- Without the split the sender can spend every credit on fragments that are
+  not ready, and the slice stalls although it holds its last slot back
+  (``protocol_b_split``, ``pipeline_b_split``).
+- The split alone is enough. ``protocol_b_sender_on_a`` runs the revision B
+  sender on a slice without the reservation, which is revision A's slice, and
+  finds no deadlock. Under the split and rule 4, a fragment that is not
+  ready is always admitted on its first lookup, because it was sent while
+  the sender held five credits or more, so at most 59 others were held by
+  the engine. The reservation therefore only ever holds back ready
+  fragments that are not yet next, which then wait in the queue instead of
+  a slot. It bounds the slots held by fragments that are not next at 60
+  whatever the sender does, but it adds no liveness of its own.
+- A sender that keeps revision A's rules, rule 5 included, also works on
+  revision B (``protocol_a_sender_on_b``).
+- Rule 4 still binds (``protocol_b_rule4``). Ready fragments of a new line
+  can hold the last credits while every line entry waits for an origin that
+  can no longer be sent.
+- With three slots and two lines of two origins, taking the split away in the
+  pipeline model gives no failure, since no sender can park three fragments
+  that are not next. The failure run therefore uses two slots.
+
+The new checks were each seen to fail on a scratch copy with the slot
+compare one slot late (``>`` for ``>=``). With the split kept the invariant
+cannot fail, and the ``protocol_b`` and ``pipeline_b`` configurations report
+the cover of a held-back word as not hit. With the split off as well, the
+invariant on slots that are not next fails in both models (protocol at two
+slots after 26,802 states, pipeline at two slots after 49).
+
+Counterexamples on the way
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the known failures above, the checker produced these while the
+revision B runs were built. Each becomes a bench case.
+
+- Three-thread runs of ``protocol_core_reset`` reported two other failures
+  of the same missing rule, which is why that run now uses one thread. In the
+  first, ``rst_n`` falls and the core domain enters reset, a descriptor
+  write (count 2) starts before the APB side's copy asserts, and the APB side
+  then sees the reset. ``rst_n`` rises and the walk ends. The core, which has
+  not yet sampled the request, samples it high and will perform it, while
+  the APB side ends the access with ``apb_pslverr``. The sender, which takes
+  the group as disabled after the reset, sends origin 0 to it expecting a
+  group drop. The core performs the write just before the fragment is
+  checked, so the fragment passes (``fragment passed the checks``). In the
+  second, the core sees the request rise during its reset and the access
+  never ends (``deadlock``, the trace listed before this run used one
+  thread). Both need a core reset shorter than the minimum. Bench:
+  ``reset_sweep`` at the minimum length, with a descriptor write whose
+  access phase starts in each of the first ``apb_pclk`` cycles after
+  ``rst_n`` falls. A write that ends with ``apb_pslverr`` must have no
+  effect, so the descriptor reads 0 after the walk and a fragment of that
+  group is dropped by the group check. Every access must end.
+- Three-thread runs of ``protocol_request_low`` also reported a deadlock.
+  ``rst_n`` falls and the core domain enters reset. Write 1 starts, and
+  ``apb_presetn`` falls and rises before the core has seen its request.
+  Write 2 starts, the APB side sees the core reset, the core samples the
+  request high during its reset, and the APB side ends write 2 with an
+  error. After the walk write 3 starts, and the core, which never saw the
+  request low, never performs it. Bench: ``reset_sweep``, an APB reset of
+  minimum length inside a core reset while an access waits, then an access
+  in the first ``apb_pclk`` cycle after both, which must end.
+- ``protocol_b_split`` and ``pipeline_b_split`` above. Bench: ``stall``,
+  revision B part 1. Slice 2 gets the 64 fragments of revision A's first
+  part, in that order (origins 1 to 31 of two 32-contributor lines, then
+  origins 2 and 1 of a 3-contributor line), which breaks the split. The
+  first 60 are admitted and the last four wait in the ingress queue, so
+  ``SLICE_STATUS`` 2 reads 60 slots in use and two open lines, and no
+  credit of slice 2 comes back for 3,000 cycles while the other slices go
+  on. A core reset
+  clears it. The same lines are then sent again keeping the split (60
+  fragments that are not ready, then origin 0 of each line on the last
+  credits, and the rest as credits come back), and all three complete.
+- ``protocol_b_rule4``. Bench: ``stall``, revision B part 2. On slice 1, 64
+  lines of three contributors are opened with origin 0 combined. Origin 2
+  of 60 of them (not ready) is sent, then origins 0 to 3 of a 65th line of
+  four contributors, each ready. ``SLICE_STATUS`` 1 reads 64 lines and 60
+  slots, the four fragments of the 65th line wait for a line entry, and no
+  credit of slice 1 comes back. A core reset clears it.
 
 Decisions for the specification
 -------------------------------
@@ -319,6 +501,16 @@ where marked.
   among refused words.
 - Every order of the pick among eligible slots is correct, and the model
   leaves the choice free.
+- Revision B counts a fragment as next when its origin equals its line's
+  pointer or, for a line without an entry, is 0. The slot count compared is
+  the one at the start of the lookup cycle, so a slot freed in that cycle
+  still counts.
+- The credit split of revision B exempts fragments that the sequence or
+  group check drops, as rule 5 does, since their credit comes back from the
+  top.
+- The guarantee of revision B rests on the sender's split, and the interface
+  specification states it so. A revision B sender may drive either
+  revision, and rule 4 stays in force.
 
 Findings on the slice microarchitecture notes
 ---------------------------------------------

@@ -154,9 +154,8 @@ first contribution as it is.
 
 A fragment that is refused at S2 (no free line entry, or no free slot) goes
 back to the tail of the queue's lookup order, so a fragment behind it that is
-next in order still goes ahead. This keeps the reserved-slot rule of the
-planned deadlock-avoidance revision from hanging the queue, and the rule
-itself stays inside ``slice_credit``.
+next in order still goes ahead. This keeps the held-back slots of revision
+B from hanging the queue.
 
 Memories
 --------
@@ -305,15 +304,60 @@ Floorplan
   the channels and the band height from the first synthesis and a count of
   every band wire.
 
-Deadlock-avoidance and non-finite flag revisions
-------------------------------------------------
+Revision B
+----------
 
-Both revisions are changes on the routed databases after netlist freeze. The
-first reserves the last four reorder slots for fragments that are next in
-canonical order for their line, which changes the slice's admission, stall
-and credit count inside ``slice_credit``. The second adds a sticky flag at the
-top for any completed line holding an infinity or a NaN, readable and
-clearable over APB (``INT_STATUS`` bit 4, now reserved) and ORed into
-``irq``. Each adds or moves at most 2% of its level's instances, with pins,
-outline, macros and grid fixed, so both levels leave placement room beside
-these units.
+Revision B is the next stepping, made of two ECOs on the routed and signed-off
+databases of revision A. The frozen RTL and scripts stay as they are, so
+that make still rebuilds revision A, and each ECO is a script on the
+database with its RTL change kept as a patch. The behaviour at the pins is
+in the interface specification, section Revision B, and the cycle-level
+detail in the microarchitecture notes of the slice and the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - level
+     - units
+     - change
+     - new flops
+     - instances (estimate, budget)
+   * - 1
+     - ``rae_slice``
+     - ``slice_credit``, ``slice_lines``
+     - a fragment that is not next is admitted only while fewer than 60
+       slots are in use
+     - none
+     - about 15, budget 1,653 (2% of the 82,653 placed cells of run slice-9)
+   * - 2
+     - ``rae_top``
+     - ``rae_merge``, ``rae_regs``
+     - ``NONFINITE`` flag, cause bit 4, ``ID`` revision 2
+     - 3
+     - about 70, budget about 1,200 (2% of the top's 60,439 placed cells in
+       run top-16)
+
+ECO 1 changes the S2 admission decision only. The slot count is compared in
+``slice_credit``, and ``slice_lines`` joins the result with the existing
+next-in-order signal of the word in S2. The credit return, ``in_stall``
+and the slice's pins stay, so a slice still returns 64 credits and the top
+needs no change for it. The sender's side changes instead. Revision B
+replaces sender rule 5 by a split of each slice's 64 credits, in which the
+last four go only to fragments whose lower origins have all been sent.
+The Murphi models check the rule with and without the slice's part, and the
+models note records what each part contributes.
+
+ECO 2 detects the non-finite line on the output register of ``rae_merge``
+and sets the cause in ``rae_regs``. Its three flops (``event_nonfinite``,
+``int_status[4]``, ``int_enable[4]``) sit beside ``event_line`` and the
+existing interrupt registers in the centre gap, on the ungated core clock
+leaves that clock those registers, and join the top's core scan chains.
+The ``ID`` revision field moves from 1 to 2 in the same ECO, so software
+can tell the revisions apart, and it covers both ECOs because they ship
+together.
+
+Outlines, pins, macros and the power grid are fixed for both. Both levels
+keep placement room beside the changed units, and the flush of every scan
+chain is run again on each ECO's netlist, since the top's core chains
+grow by three flops in all.

@@ -362,3 +362,62 @@ two ports only.
   deepest path of the slice's own logic is about 26 two-input levels (S2
   lookup correction into the look register), and the adder's first stage
   with the operand select is about 39.
+
+Revision B admission
+--------------------
+
+ECO 1 changes one decision, the admission in S2, and adds no flop. The
+interface specification (section Revision B) gives the rule at the pins.
+Here is where it sits in the RTL.
+
+Two existing signals carry everything the rule needs, both valid in the S2
+cycle of the word in the look register:
+
+- ``stat_rob_used`` (``slice_pick``) is the registered count of valid slots.
+  A slot admitted at the previous edge is in it, and a slot freed in the
+  current cycle (``slot_freed``) still counts until the next edge.
+- ``admit_ready`` (``slice_lines``) tells that the word is next. For a hit it
+  is ``at_pointer``, the compare of ``look_origin`` with the line's pointer,
+  or with ``pick_origin`` + 1 when the pick register holds the same line. For
+  a miss it is ``look_origin == 0``. The slot is loaded ready from the same
+  signal, so a word admitted as next is picked without a marking.
+
+The patch is this:
+
+- ``slice_credit`` gets a second output, ``general_ok``, high while
+  ``slots_used`` (``stat_rob_used``) is below 60. It decodes as
+  ``~slots_used[6] & ~&slots_used[5:2]``, straight from flops. ``admit_ok``
+  (below 64) stays.
+- In ``slice_lines`` the hit term of ``admit`` gains
+  ``& (general_ok | at_pointer)``. ``alloc_valid`` and the miss term of
+  ``admit`` gain ``& (general_ok | look_origin == 7'd0)``.
+
+We keep ``at_pointer`` out of ``alloc_valid`` on purpose. ``alloc_valid``
+drives the lookup correction of every queue entry, the deepest S2 path, and
+a miss is next exactly when its origin is 0, which the look register gives
+directly. ``at_pointer`` is as deep as ``below``, which ``admit`` already
+waits for, so the hit term grows by one AND-OR level.
+
+A word that is held back has ``admit`` and ``drop`` low, so the existing
+refusal path handles it. ``requeue`` puts it at the tail of the lookup FIFO
+behind a word arriving in the same cycle. No line entry is allocated. The
+free slot's fields are loaded with ``slot_valid`` low, as for any refusal,
+``stat_rob_used`` does not move, and no credit is returned. The reuse
+compare (``drop``) is decided before admission, so a reuse is dropped at any
+count.
+
+Nothing else changes. ``credit_free``, the owed-credit counter and
+``in_stall`` are untouched. While the sender keeps its credits, held-back
+words number at most 64 minus the slots in use, so at most four wait in the
+queue, and the queue's margin of four arriving words stands.
+
+The bench can check these at every edge:
+
+- Slots with ``slot_valid`` set and ``slot_taken`` and ``slot_ready`` clear
+  never number more than 60. Such a slot can only be made by an admission
+  with ``admit_ready`` low, and a ready slot stays ready until it is taken.
+- A word with ``admit_ready`` high is never refused while ``stat_rob_used``
+  is below 64 and its line has an entry or a free one.
+- A word with ``admit_ready`` low is refused in every cycle in which
+  ``stat_rob_used`` is 60 or more, and the slot count and credit return do
+  not move for it.

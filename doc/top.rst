@@ -338,7 +338,8 @@ after ``rst_n``.
 Decisions beyond the interface specification
 --------------------------------------------
 
-- ``INT_ENABLE`` has four bits. Bit 4 reads 0 like the reserved cause.
+- ``INT_ENABLE`` has four bits in revision A. Bit 4 reads 0 like the
+  reserved cause.
 - ``TABLE_INDEX`` holds bits [8:0] and reads 0 above them.
 - A failing table command leaves ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``
   unchanged.
@@ -391,3 +392,71 @@ figures are estimates until the first run of the flow.
      - 69
 
 The line buffers alone take 6,528 flops.
+
+Revision B non-finite flag
+--------------------------
+
+ECO 2 adds the ``NONFINITE`` cause (interface specification, section
+Revision B) with three flops in ``u_merge`` and ``u_regs``. The slices are
+not touched, and ECO 1 needs nothing from the top.
+
+The flag is taken from ``lw_data``, the output register of ``u_merge``.
+That register holds the line unchanged from its load until the edge at
+which it is taken, and its elements are already canonical, since
+``slice_drain`` replaces NaNs before the line leaves the slice. A NaN keeps
+its all-ones exponent through that replacement, so the detect does not care
+which form it sees.
+
+- ``u_merge``: ``nonfinite`` is the OR over the 16 elements of
+  ``&lw_data[32i+30:32i+23]``. A new flop ``event_nonfinite`` beside
+  ``event_line`` loads ``lw_valid & lw_ready & nonfinite`` at every edge and
+  is cleared by the core reset like ``event_line``. Only ``lw_ready`` is
+  late in that cone, as it already is for ``event_line``.
+- ``u_regs``: a new input ``event_nonfinite``. ``int_status`` and
+  ``int_enable`` widen to five bits, ``int_set[4]`` is ``event_nonfinite``
+  and ``int_clear[4]`` is ``request_wdata[4]`` of a write to
+  ``INT_STATUS``. A write to ``INT_ENABLE`` takes ``request_wdata[4:0]``.
+  Both registers read back five bits, and ``interrupt`` is the OR of all
+  five enabled causes. The ``ID`` read value carries revision 8'h02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - E
+     - ``lw_valid`` and ``lw_ready`` high, the line is taken. ``event_line``
+       and ``event_nonfinite`` load.
+   * - E + 1
+     - ``int_status[4]`` set, ``count_lines`` counts the line
+   * - E + 2
+     - ``interrupt`` high if bit 4 is enabled
+   * - then
+     - two ``apb_pclk`` edges in ``u_interrupt_sync`` and one into ``irq``
+
+A clearing write is performed at the edge C at which ``rae_regs`` takes the
+access. ``int_status`` loads ``(int_status & ~int_clear) | int_set`` there,
+so ``event_nonfinite`` from a line taken at C - 1 wins over the clear. The
+reset behaviour needs no new logic. ``event_nonfinite``, ``int_status`` and
+``int_enable`` are reset by the core reset, and the APB side, which resets
+``irq`` and the interrupt synchronizer, is unchanged.
+
+The three new flops sit on the ungated ``clk`` leaves that already clock
+``event_line`` and ``int_status``, and each joins the core scan chain that
+passes its neighbours, one flop longer. The detect is about 50 cells and
+the register changes about 20, against the budget of 2% of the top's own
+instances (about 1,200 of the 60,439 placed in run top-16).
+
+The bench can check these:
+
+- A line with one element 0x7F800000, 0xFF800000 or 0x7FC00000 in any of the
+  16 positions sets bit 4, and a line of finite elements, 0x7F7FFFFF
+  included, does not.
+- The flag reads 1 from the access that starts after edge E + 1, with
+  ``CNT_LINES`` already counting the line.
+- With a probe on ``u_regs``, a clear performed at an edge at which
+  ``event_nonfinite`` is high leaves ``int_status[4]`` set.
+- The flag survives ``apb_presetn``, and ``irq`` returns within six
+  ``apb_pclk`` cycles after it when bit 4 is enabled.
+- The flag, ``INT_ENABLE`` bit 4 and ``irq`` are 0 after ``rst_n``.
+- ``ID`` reads 0x5241_0204 at 4 lanes.

@@ -10,6 +10,8 @@ const
   DRAIN_DEPTH: 1;        -- line buffers in slice_drain
   LINE_CREDITS: 1;       -- line buffers at the top
   REUSE_WORDS: true;     -- second contributions to an open line
+  REVISION_B: false;     -- slots held back for next fragments, split credits
+  RESERVED: 1;           -- revision B: held-back slots, and the sender's last credits
   CHECK_LIVENESS: false; -- full liveness, slow; the stall check runs always
   STALL_LIMIT: QUEUE_DEPTH + 2;
 
@@ -22,6 +24,9 @@ const
   REFUSED_TO_TAIL: true;         -- refused word goes to the lookup tail
   REFUSED_KEEP_ORDER: true;      -- a word waits behind a refused one of its line
   READ_PRIORITY: true;           -- release reads before queue writes
+  KEEP_RULE_5: true;             -- sender rule 5
+  KEEP_CREDIT_SPLIT: true;       -- revision B sender rule 1
+  SLICE_RESERVES: true;          -- revision B slice holds back its last slots
 
   HALF_BEATS: BEATS / 2;
   SETTLE: 6 + HALF_BEATS - 1;    -- age from which the sum is in the buffer or RAM
@@ -332,7 +337,7 @@ end;
 -- Sender rule 5, for a word about to be sent.
 function rule_5_holds(o: origin_t; a: address_t; fate: fate_t): boolean;
 begin
-  if credits > 1 | credits_pending > 0 | fate = REUSE_DROP | o = next_origin(a) then
+  if !KEEP_RULE_5 | credits > 1 | credits_pending > 0 | fate = REUSE_DROP | o = next_origin(a) then
     return true;
   end;
   return (exists i: queue_index_t do
@@ -343,6 +348,16 @@ begin
             slots[s].valid
             & (slots[s].taken | slots[s].origin = next_origin(slots[s].address))
           end);
+end;
+
+-- Revision B sender rule 1, for a word about to take one of the last
+-- RESERVED credits.
+function split_holds(o: origin_t; a: address_t): boolean;
+begin
+  if !REVISION_B | !KEEP_CREDIT_SPLIT | credits > RESERVED then
+    return true;
+  end;
+  return forall p: origin_t do p < o -> sent[a][p] end;
 end;
 
 function word_allowed(w: word_t): boolean;
@@ -358,11 +373,11 @@ begin
     return false;
   end;
   if !sent[a][o] then
-    return rule_4_holds(a) & rule_5_holds(o, a, COMBINE);
+    return rule_4_holds(a) & rule_5_holds(o, a, COMBINE) & split_holds(o, a);
   end;
   -- a second contribution, only while the line cannot complete
   return REUSE_WORDS & (exists p: origin_t do p < count_of(a) & !sent[a][p] end)
-       & rule_5_holds(o, a, REUSE_DROP);
+       & rule_5_holds(o, a, REUSE_DROP) & split_holds(o, a);
 end;
 
 -- the sender can still send a missing contribution of a started line
@@ -378,6 +393,26 @@ function pipeline_empty(): boolean;
 begin
   return !s4.valid & !issue.valid & !fetch.valid & !s6.valid & !s7.valid
        & !s8.valid & !s9.valid & !s10.valid;
+end;
+
+function slots_used(): credit_t;
+var n: credit_t;
+begin
+  n := 0;
+  for s: slot_t do
+    if slots[s].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- Revision B admission: a word that is not next stays out of the last
+-- RESERVED slots. The count is the one at the start of the cycle, so a slot
+-- freed in this cycle still counts.
+function held_back(next: boolean): boolean;
+begin
+  return REVISION_B & SLICE_RESERVES & !next & slots_used() + RESERVED >= SLOTS;
 end;
 
 function entry_of(s: slot_t): 0..QUEUE_DEPTH;
@@ -480,6 +515,7 @@ ruleset w: word_t; returned: boolean; pick: slot_or_none_t do
       waits: boolean;
       forward: boolean;
       drops: 0..1;
+      held: boolean;
       head: 0..QUEUE_DEPTH;
       refused: 0..QUEUE_DEPTH;
       admitted: slot_or_none_t;
@@ -573,6 +609,7 @@ ruleset w: word_t; returned: boolean; pick: slot_or_none_t do
     head := QUEUE_DEPTH;
     refused := QUEUE_DEPTH;
     admitted := SLOTS;
+    held := false;
     for i: queue_index_t do
       if head = QUEUE_DEPTH & i < queue_count then
         if !queue[i].admitted then
@@ -607,7 +644,13 @@ ruleset w: word_t; returned: boolean; pick: slot_or_none_t do
           add_credit();
           drops := 1;
           head := QUEUE_DEPTH;
+        elsif held_back(entry.origin = p) then
+          l := LINES;
+          held := true;
         end;
+      elsif held_back(entry.origin = 0) then
+        p := 0;
+        held := true;
       else
         p := 0;
         l := free_line();
@@ -634,11 +677,15 @@ ruleset w: word_t; returned: boolean; pick: slot_or_none_t do
         end;
       end;
       if head != QUEUE_DEPTH & l = LINES then
-        queue[head].refused := entry.refused;
+        -- only a refusal for a line entry keeps the line's order
+        queue[head].refused := entry.refused & !held;
         refused := head;
         head := QUEUE_DEPTH;
       end;
+
       if head != QUEUE_DEPTH then
+        cover !REVISION_B | slots_used() + RESERVED >= SLOTS
+          "next word takes a held-back slot";
         assert entry.fate = COMBINE "fragment admitted";
         admitted := free_slot();
         assert admitted != SLOTS "credited fragment finds no free slot";
@@ -653,6 +700,8 @@ ruleset w: word_t; returned: boolean; pick: slot_or_none_t do
         queue[head].slot := admitted;
       end;
     end;
+
+    cover !REVISION_B | !SLICE_RESERVES | held "word refused a held-back slot";
 
     -- S4 MARK, POINTER AND RELEASE
     -- The slot admitted in this cycle is not in the table yet.
@@ -929,18 +978,6 @@ end;
 
 -- PROPERTIES
 
-function slots_used(): credit_t;
-var n: credit_t;
-begin
-  n := 0;
-  for s: slot_t do
-    if slots[s].valid then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
 function waiting(): 0..QUEUE_DEPTH;
 var n: 0..QUEUE_DEPTH;
 begin
@@ -976,6 +1013,23 @@ invariant "a ready slot is next for its line"
     slots[s].valid & slots[s].ready ->
       slots[s].origin = lines[slots[s].line].pointer
   end;
+
+function slots_not_next(): credit_t;
+var n: credit_t;
+begin
+  n := 0;
+  for s: slot_t do
+    if slots[s].valid & !slots[s].taken then
+      if slots[s].origin != next_origin(slots[s].address) then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+invariant "words that are not next stay out of the held-back slots"
+  !REVISION_B | !SLICE_RESERVES | slots_not_next() + RESERVED <= SLOTS;
 
 invariant "an address has at most one open line"
   forall k: line_t do forall l: line_t do

@@ -12,6 +12,8 @@ const
   CORE_RESETS: 1;
   APB_RESETS: 1;
   FAULTS: true;          -- duplicates, gaps, group drops and reuses
+  REVISION_B: false;     -- slots held back for next fragments, split credits
+  RESERVED: 1;           -- revision B: held-back slots, and the sender's last credits
 
   -- Set one of these to false to reach a known failure.
   KEEP_RULE_4: true;             -- sender rule 4
@@ -20,6 +22,8 @@ const
   ACKNOWLEDGE_RESETS_HIGH: true; -- APB side's acknowledge synchronizer
   APB_COPY_RELEASES_LAST: true;  -- APB copy of rst_n releases after the core
   REQUEST_LOW_SEEN: true;        -- a request level held for a pclk is seen
+  KEEP_CREDIT_SPLIT: true;       -- revision B sender rule 1
+  SLICE_RESERVES: true;          -- revision B slice holds back its last slots
 
 type
   origin_t: 0..ORIGINS-1;
@@ -217,6 +221,20 @@ begin
   return !KEEP_RULE_4 | round_started(a) | rounds_started() < LINES;
 end;
 
+-- Revision B sender rule 1, for a fragment about to take one of the last
+-- RESERVED credits. The top returns the credit of a sequence or group drop
+-- by itself, so those fragments are free.
+function split_holds(o: origin_t; a: address_t; fate: fate_t): boolean;
+begin
+  if !REVISION_B | !KEEP_CREDIT_SPLIT | credits > RESERVED then
+    return true;
+  end;
+  if fate = DUPLICATE | fate = GAP | fate = GROUP_DROP then
+    return true;
+  end;
+  return forall p: origin_t do p < o -> sent[a][p] end;
+end;
+
 function can_send(): boolean;
 begin
   return core = CORE_RUN & top_count < TOP_DEPTH & credits > 0 & apb = APB_IDLE;
@@ -342,7 +360,7 @@ ruleset o: origin_t; a: address_t do
 
   rule "send a contribution"
     can_send() & known & o < known_count & !sent[a][o]
-    & rule_4_holds(a) & rule_5_holds(o, a, COMBINE)
+    & rule_4_holds(a) & rule_5_holds(o, a, COMBINE) & split_holds(o, a, COMBINE)
   ==>
   begin
     send(o, a, next_sequence[o], COMBINE);
@@ -355,7 +373,7 @@ ruleset o: origin_t; a: address_t do
   rule "send a second contribution to an open line"
     FAULTS & can_send() & known & o < known_count & sent[a][o]
     & (exists p: origin_t do p < known_count & !sent[a][p] end)
-    & rule_5_holds(o, a, REUSE_DROP)
+    & rule_5_holds(o, a, REUSE_DROP) & split_holds(o, a, REUSE_DROP)
   ==>
   begin
     send(o, a, next_sequence[o], REUSE_DROP);
@@ -364,7 +382,7 @@ ruleset o: origin_t; a: address_t do
 
   rule "send to a disabled group or above the count"
     FAULTS & a = 0 & can_send() & known & o >= known_count
-    & rule_5_holds(o, a, GROUP_DROP)
+    & rule_5_holds(o, a, GROUP_DROP) & split_holds(o, a, GROUP_DROP)
   ==>
   begin
     send(o, a, next_sequence[o], GROUP_DROP);
@@ -469,6 +487,8 @@ rule "look up the head of the ingress queue"
 var f: fragment_t;
     l: line_or_none_t;
     s: slot_or_none_t;
+    next: boolean;
+    held_back: boolean;
 begin
   f := queue[0];
   l := line_of(f.address);
@@ -481,15 +501,37 @@ begin
       pop_queue();
       return;
     end;
+    next := f.origin = lines[l].pointer;
   else
-    l := free_line();
-    if l = LINES then
-      -- refused: back to the tail of the lookup order
-      pop_queue();
-      queue[queue_count] := f;
-      queue_count := queue_count + 1;
-      return;
+    next := f.origin = 0;
+  end;
+
+  -- revision B: a fragment that is not next stays out of the last slots
+  held_back := REVISION_B & SLICE_RESERVES & !next & slots_used() + RESERVED >= SLOTS;
+  cover !REVISION_B | !SLICE_RESERVES | held_back "fragment refused a held-back slot";
+  if held_back | l = LINES & free_line() = LINES then
+    -- refused: back to the tail of the lookup order
+    pop_queue();
+    queue[queue_count] := f;
+    queue_count := queue_count + 1;
+    return;
+  end;
+  cover !REVISION_B | slots_used() + RESERVED >= SLOTS "next fragment takes a held-back slot";
+
+  -- Two copies of one contribution can wait together when the first was
+  -- refused. Whichever is looked up first is added.
+  for i: 1..QUEUE_DEPTH-1 do
+    if i < queue_count & f.fate = REUSE_DROP then
+      if queue[i].origin = f.origin & queue[i].address = f.address
+         & queue[i].fate = COMBINE then
+        queue[i].fate := REUSE_DROP;
+        f.fate := COMBINE;
+      end;
     end;
+  end;
+
+  if l = LINES then
+    l := free_line();
     lines[l].valid := true;
     lines[l].address := f.address;
     lines[l].count := f.count;
@@ -732,6 +774,23 @@ invariant "a line has at most one fragment per origin"
     s != t & slots[s].valid & slots[t].valid & slots[s].line = slots[t].line
       -> slots[s].origin != slots[t].origin
   end end;
+
+function slots_not_next(): credit_t;
+var n: credit_t;
+begin
+  n := 0;
+  for s: slot_t do
+    if slots[s].valid then
+      if slots[s].origin != lines[slots[s].line].pointer then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+invariant "fragments that are not next stay out of the held-back slots"
+  !REVISION_B | !SLICE_RESERVES | slots_not_next() + RESERVED <= SLOTS;
 
 invariant "an address has at most one open line"
   forall k: line_t do forall l: line_t do
