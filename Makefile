@@ -102,6 +102,23 @@ check-final-floorplan:
 	$(MAKE) -f flow/flow.mk check-slice-floorplan CHECK_ODB=$(abspath $(SLICE_SIGNED))/6_final.odb
 	$(MAKE) -f flow/flow.mk check-top-floorplan CHECK_ODB=$(abspath $(TOP_SIGNED))/6_final.odb
 
+# REVISION B
+# ECO 1 (slice) and ECO 2 (top) leave rtl/, tb/ and tests/ as revision A
+# has them. Their changes are patches in eco/, applied in name order to a
+# copy under build/eco/revb, which the revision B sign-off configurations
+# read.
+ECO_TREE = $(BUILD)/eco/revb
+
+.PHONY: eco-tree
+eco-tree:
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r rtl tb tests $(ECO_TREE)/
+	for patch in $(sort $(wildcard eco/*.patch)); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_TREE) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+
 test:
 	bash .ci/run
 
