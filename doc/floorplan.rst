@@ -377,7 +377,15 @@ One closure stage runs on the routed and filled top (``top_close.tcl``,
 ``make top-close``), on the top's own extraction of its routed database,
 and the final stage then runs again on its result. It first makes again the
 final stage's threshold swaps, so that it reads the final report's timing.
-It then repairs the nets with a pin over 80% of its slew limit or over its
+Port registers clocked more than 45 ps before the mean at some corner get a
+``BUFx4`` ahead of their clock pin, a register that drives a slice's
+``rst_n`` and is clocked more than 10 ps from the mean moves to a leaf net
+near the mean (flat timing of top-10 read -102.3 ps into ``u_slice0``
+there, while the slice's view passed), and clock pins over 45 ps of slew at
+TC are split by place onto ``BUFx12`` leaf buffers of their own: routed and
+extracted, top-10 read port registers 63.1 ps from the mean and clock pins
+at 85.7 ps at TT, against sign-off's 55.6 and 60 ps, after global routing
+had held them to 40 and 50 ps. It then repairs the nets with a pin over 80% of its slew limit or over its
 capacitance limit, the data nets of every setup path under 25 ps and every
 hold path under 5 ps, and the data nets of every hold path into or out of a
 slice under 12 ps, while every other net is held (``dont_touch``) and keeps
