@@ -187,3 +187,112 @@ Second round
      - A matching sequence always advances, even when the group check drops
        the fragment; a retry needs a new sequence number.
      - bench ``sequence``; reference model
+
+Revision B
+----------
+
+Revision B's plan was reviewed in the same way, by working cases through
+the plan's section on the ECOs, the whole interface specification, and the
+revision B sections of the slice, top and models notes. It found no fault in
+the credit bound, in admission under the split, in the top's pipeline with
+four held-back words, in the timing of the next-origin test, in the set,
+clear, reset and detect behaviour of ``NONFINITE``, or in the ECO budgets.
+It did not check the timing of the new S2 term and of the detect cone, the
+patches' instance counts, or the scan chain lengths after the ECOs. Those
+are left to each ECO's sign-off and to the scan flush run on each ECO's
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 25 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - B1
+     - "Ready" was defined per group and line address. Slice 0, count 2:
+       lines X1 to X4 get origins 0 and 1 and are written. Origin 1 of 60
+       other lines is parked on general credits, then origin 1 of X1 to X4
+       goes on the last four credits as "ready", since origin 0 was once
+       sent there. None is next, all four are held back, and the slice holds
+       all 64 credits for good. The same order also breaks rule 5, so a
+       revision B sender could not drive revision A.
+     - high
+     - Ready is counted per line: every lower origin sent since the line
+       last opened, the line opening at its first fragment after its
+       previous write (the count of rule 4). Both models' senders already
+       counted readiness this way, and the models note says so.
+     - Murphi ``protocol_b``, ``protocol_b_three``, ``pipeline_b``; known
+       failure ``protocol_b_ready_address``; bench ``+test=readiness``
+       parts 1 and 2
+   * - B2
+     - The sender's state across a core reset was not given. Origin 0 of
+       X1 to X4 is sent, one accepted in the edges after ``rst_n`` falls,
+       and all are lost in the reset. A sender that still counts them as
+       sent repeats B1's stall after the walk, and read literally rules 2 and
+       4 kept every lost line open for good.
+     - medium
+     - When ``rst_n`` rises the sender starts afresh in both revisions:
+       credits, sequences, open lines and sent contributions. Every
+       fragment sent before then counts as never sent.
+     - Murphi ``protocol_b`` (one core reset); known failure
+       ``protocol_b_ready_reset``; bench ``+test=readiness`` part 3
+   * - B3
+     - A sequence-table write could race fragments of that origin, so the
+       sender could not know which fragments pass. Origin 0 of X1 to X4
+       meets a rewrite of its entry and is dropped, while the sender counts
+       it as sent and spends the last four credits on origin 1 of those
+       lines. The reverse, a fragment sent on a last credit as a drop that
+       passes, parks a fragment that is not ready.
+     - medium
+     - Rule 3, in both revisions: an origin's sequence entry is written only
+       while no fragment of that origin is between the pins and its
+       sequence check, with a way to see that from the entry. The race
+       keeps its order-free outcome.
+     - bench ``+test=sequence_rewrite`` (the models have no sequence-table
+       writes)
+   * - B4
+     - ECO 1 is meant to change the slice's accept stall and credit count,
+       but the plan kept ``in_stall``, ``credit_free`` and the 64 credits
+       per slice, and nothing tied the two.
+     - medium
+     - The plan now says that the accept stall which changes is the S2
+       admission (a fragment that is not next is refused at 60 slots or
+       more), and the credit count the sender's split into 60 general and
+       four ready credits. The pins, ``in_stall`` and the 64 credits stay,
+       because the pins are frozen and the top stays unchanged for ECO 1.
+       No design change.
+     - Murphi ``protocol_b_split``, ``pipeline_b_split``; bench ``stall``,
+       revision B parts 1 and 2
+   * - B5
+     - Bits [31:5] of ``INT_STATUS`` and ``INT_ENABLE``, and the unused
+       bits of ``STATUS`` and ``SLICE_STATUS``, had no read value and no
+       write effect. ``INT_ENABLE`` written with 0xFFFFFFFF had no value to
+       read back.
+     - medium
+     - In both revisions a bit with no listed field, or listed as reserved,
+       reads 0 and ignores writes. ``TABLE_CMD`` is the exception. This is
+       what the RTL of both revisions does.
+     - bench ``+test=register_bits`` part 1
+   * - B6
+     - A revision A driver that writes ``INT_ENABLE`` with 0x1F or all ones
+       and clears only the causes it knows (0xF) enables ``NONFINITE`` on
+       revision B. After the first line with a NaN, ``irq`` stays high.
+     - medium
+     - Reserved register bits are written as 0, in both revisions. Revision
+       B notes that a driver which does not handle ``NONFINITE`` leaves
+       ``INT_ENABLE`` bit 4 at 0.
+     - bench ``+test=register_bits`` part 2
+   * - B7
+     - The ``ID`` revision came with ECO 2 but was said to stand for ECO 1
+       too. If ECO 1 were held back, a top with ECO 2 would read revision
+       2 while its slices admit as in revision A.
+     - low
+     - Revision B is both ECOs together. ECO 2 is applied only to the top
+       whose slices carry ECO 1 and is signed off there. No build carries
+       ECO 2 alone, and one would need its own revision value and sign-off.
+     - revision B sign-off of the top (its slices are the ECO 1 slice);
+       bench ``+test=register_bits`` reads ``ID`` 0x5241_0204 on the build
+       on which ``stall`` checks revision B's admission

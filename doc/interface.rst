@@ -249,14 +249,34 @@ rule 1 and drops rule 5 (see `Sender rules of revision B`_).
    as a reuse (see `Checks on arrival`_). One sent after the line has
    completed but before its write opens a new line.
 3. A group's descriptor is written only while the group has no open line and
-   no fragment in flight. Software writes the descriptors again after every
-   core reset, whatever the response of a write made around it.
+   no fragment in flight. An origin's sequence entry is written only while
+   no fragment of that origin is between the pins and its sequence check.
+   Software writes the descriptors again after every core reset, whatever
+   the response of a write made around it.
 4. No more than 64 lines are open in one slice. The sender counts a line as
    open from its first sent fragment to its write on ``lw``.
 5. Whenever all 64 credits of a slice are held by the engine, at least one of
    those fragments is next in canonical order for its line, or will be
    dropped by the checks. Credits already pulsing on ``credit_return`` are
    not held.
+
+The sequence-entry part of rule 3 binds both revisions, because rule 5 and
+the credit split of revision B both count on the sender knowing which of its
+fragments the checks will drop. To keep it, the sender stops sending the
+origin, and software reads the origin's entry back until the entry accounts
+for every fragment of the origin that was sent. The expected sequence has
+then advanced once for each fragment that carried the expected value, and
+the duplicate and gap counts together have grown once for each other one.
+This does not work once a count has saturated at 0xFFFF. The entry is then
+written, and the sender resumes the origin at the sequence written.
+
+When ``rst_n`` rises the sender starts afresh, in both revisions. It reloads
+its credits (section `Credits and flow control`_), sends each origin from its
+entry's expected sequence (0 after the walk), and counts no line as open and
+no contribution as sent. Every fragment sent before then counts as never
+sent, whether the engine combined it, dropped it or lost it in the reset. A
+line that was open before the reset is therefore no longer counted by rule
+4, and its contributions may all be sent again (rule 2).
 
 Rules 4 and 5 cover the known stall of the base revision. An arrival order
 that breaks them can leave every reorder slot holding a fragment that is not
@@ -285,7 +305,8 @@ Ordering
      - the lookup sees the old or the new descriptor (order free); rule 3
        makes this harmless
    * - a sequence table write from APB and a fragment of that origin
-     - the fragment sees the old or the new entry (order free)
+     - the fragment sees the old or the new entry (order free); rule 3
+       keeps the sender clear of this case
    * - a table access and the reset walk
      - the access completes with ``apb_pslverr`` and has no effect
    * - a freed slot and a drop for the same slice in one cycle
@@ -322,6 +343,13 @@ Registers are 32 bits wide at word addresses. All lie in the core domain and
 are reached through the APB-to-core handshake, so every access has wait
 states. An access to an address not listed completes with ``apb_pslverr`` and
 no effect. Writes to read-only registers are ignored without an error.
+
+In both revisions, a register bit that is given no field below, or that is
+listed as reserved, reads 0, and a write to it has no effect. Software writes
+such bits as 0, because a later revision can give them a meaning, as
+revision B does with bit 4 of ``INT_STATUS`` and ``INT_ENABLE``.
+``TABLE_CMD`` is the exception, since its whole written value is the
+command.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +441,7 @@ access completes when the table has been read or written, so ``TABLE_DATA``
 holds the entry when the read command's access ends. A command during the
 reset walk, a command value other than 1 or 2, or a sequence-table index of
 128 or more completes with ``apb_pslverr`` and no effect, and leaves
-``TABLE_DATA`` unchanged. ``INT_ENABLE`` has bits [3:0]; its bit 4 reads 0.
+``TABLE_DATA`` unchanged.
 
 .. list-table:: Interrupt causes in ``INT_STATUS`` and ``INT_ENABLE``
    :header-rows: 1
@@ -457,7 +485,8 @@ Resets
        ``INT_STATUS``, ``INT_ENABLE``, ``TABLE_*``. After release the reset
        walk writes 0 to all 128 sequence entries and all 256 group
        descriptors, in 256 cycles, so every group is disabled. Fragments and
-       lines in flight are lost. Credits restart at 64 per slice.
+       lines in flight are lost. The sender starts afresh (section
+       `Sender rules`_).
    * - ``apb_presetn`` alone
      - 4 ``apb_pclk`` periods
      - clears the APB slave and ``irq``. The core domain keeps its state. A
@@ -579,10 +608,20 @@ records every line written with an infinity or a NaN (ECO 2). Pins, formats,
 latency and throughput are those of revision A.
 
 A fragment is *next* when its origin equals its line's next-origin pointer,
-or is 0 when its line has no entry in the slice. A fragment is *ready* when
-every lower origin of its line has been sent. Next is what the slice sees,
-ready is what the sender knows. A contribution counts as sent for this
-purpose when it will pass the sequence and group checks.
+or is 0 when its line has no entry in the slice. Next is what the slice
+sees.
+
+A fragment is *ready* when every lower origin has been sent to its line
+since the line last opened. Ready is what the sender knows. For the sender a
+line opens at the first fragment sent to its group and line address after
+the previous line there was written on ``lw`` (or after ``rst_n`` rose), and
+stays open until its own write, the same count that rule 4 uses.
+Contributions sent before the line opened went to an earlier line at that
+address and do not count. For example, once origins 0 and 1 of a line have
+been added and the line written, origin 1 sent to the same group and line
+address is not ready until origin 0 has been sent there again. A
+contribution counts as sent for this purpose when it will pass the sequence
+and group checks, which rule 3 lets the sender know.
 
 Admission
 ~~~~~~~~~
@@ -599,7 +638,8 @@ before admission, so a reuse is dropped whatever the slot count. A credit
 comes back for each freed slot and each drop, so a slice still has 64
 credits. ``in_stall`` and ``frag_ready`` follow the ingress queue as
 before. ``SLICE_STATUS`` reads more than 60 slots in use only while next
-fragments fill the slots above 60.
+fragments fill the slots above 60. The change in the credit count is on the
+sender's side, in rule 1 below.
 
 Sender rules of revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -666,6 +706,10 @@ taken at edge E the flag is set at edge E + 1, the edge at which
      - RW
      - 0
      - bits [4:0], bit 4 enables ``NONFINITE``
+
+A driver that does not handle ``NONFINITE`` leaves bit 4 of ``INT_ENABLE``
+at 0, as section `Register map`_ requires of every driver written for
+revision A. The flag is then set and read back but does not raise ``irq``.
 
 Writing 1 to bit 4 of ``INT_STATUS`` clears the flag. As for every cause, a
 set and a clear in the same ``clk`` cycle leave it set. The core performs

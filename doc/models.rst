@@ -20,7 +20,9 @@ every known failure listed below and fails unless the verifier reports that
 failure, so a check that stops firing is noticed. The known failures marked
 below run on one thread, so that the verifier reports its shortest trace in
 every run. The whole target took 13 minutes 20 seconds in our last run, on a
-machine that was also routing, and is not part of CI.
+machine that was also routing, and is not part of CI. That run came before
+the two readiness failures were added, which took 2 s and 12 s on their
+own.
 
 Runs
 ----
@@ -36,7 +38,7 @@ Runs
      - 2 origins, 3 line addresses, 2 line entries, 2 slots and credits,
        sequences mod 4, one core reset and one APB reset
      - 4,192,000
-     - 78 s
+     - 83 s
    * - ``pipeline``
      - ``BEATS`` = 4, 2 origins, 3 line addresses (one with a single
        contributor), 2 line entries, 3 slots, queue of 3, 1 drain buffer,
@@ -55,20 +57,20 @@ Runs
      - as ``protocol`` in revision B, sender rule 5 off, 1 of the 2 slots
        held back
      - 3,635,488
-     - 71 s
+     - 77 s
    * - ``protocol_b_three``
      - revision B, rule 5 off, 3 slots with 1 held back, 3 line entries, no
        resets, sequences mod 2
      - 1,686,736
-     - 58 s
+     - 62 s
    * - ``protocol_b_sender_on_a``
      - as ``protocol_b`` with the slice's reservation off (revision A slice)
      - 3,656,608
-     - 67 s
+     - 74 s
    * - ``protocol_a_sender_on_b``
      - revision B slice, sender rule 5 kept and no split (revision A sender)
      - 3,839,296
-     - 75 s
+     - 70 s
    * - ``pipeline_b``
      - as ``pipeline`` in revision B, rule 5 off, 1 of the 3 slots held back
      - 1,874,658
@@ -78,10 +80,14 @@ Runs
      - 326,578
      - 35 s
 
-Times are the verifiers' own, with three threads, from one run of
-``make model``. They vary by about 20% between runs and with the load of the
-machine. All ten pass. Every cover
-point in the models is reached, so the runs include duplicates at both ends
+Times are the verifiers' own, with three threads. The pipeline rows are from
+one run of ``make model``. The protocol rows are from a later run of the
+protocol model's five runs and eight earlier known failures alone, made
+after the readiness switches of section `Revision B`_ were added, on a
+machine with a load of about eight. Their state counts did not change. The
+pipeline model did not change, so its runs were not repeated. Times vary by
+about 20% between runs and with the load of the machine. All ten pass.
+Every cover point in the models is reached, so the runs include duplicates at both ends
 of the window, gaps, group and reuse drops, a sequence wrap, credit pulses
 while ``rst_n`` is low, an access ended by the core reset before and after
 the core acted, a descriptor write refused during the walk, the core acting
@@ -318,6 +324,26 @@ pipeline traces, ``A0`` is origin 0 of line A arriving at the slice, and
        so A0 and B0 cannot be sent.
      - stall check
      - ``stall``, revision B part 1
+   * - ``protocol_b_ready_address`` (revision B, readiness per line address,
+       not per line, one thread)
+     - Descriptor written with count 2. A0 and A1 are sent and added, and
+       both credits come back. B1 is sent on the first of two credits and
+       parked, and A is written. A1 is sent again on the last credit,
+       counted as ready because A0 was once sent to that address. A has no
+       line entry, so A1 is not next, is held back, and goes round the
+       lookup loop for good. The sender holds no credit.
+     - deadlock
+     - ``readiness``, parts 1 and 2
+   * - ``protocol_b_ready_reset`` (revision B, readiness record kept across
+       the core reset, no APB reset, one thread)
+     - ``rst_n`` falls. A descriptor write (count 1) is performed before the
+       core domain enters reset, and A0 is sent and accepted. The core domain
+       enters reset and A0 is lost. After the walk the descriptor is written
+       with count 2. B1 is sent and parked, then A1 on the last credit,
+       counted as ready because of the lost A0. A1 is held back for good and
+       the sender holds no credit.
+     - deadlock
+     - ``readiness``, part 3
 
 The rules 4 and 5 stall is the known limitation of the base revision. The
 bench's ``stall`` run covers it in three parts. With rule 5 broken on one
@@ -345,15 +371,24 @@ Revision B
 Both models take revision B from one switch, ``REVISION_B``, and each run
 also turns sender rule 5 off. The slice holds back ``RESERVED`` = 1 slot of
 the model's two or three for fragments that are next, and the sender's last
-``RESERVED`` credits go only to fragments that are ready (every lower
-origin of the line sent). In the protocol model fragments that the sequence
-or group check drops are free of the split, as the interface specification
-allows. Two switches take either half away (``SLICE_RESERVES``,
-``KEEP_CREDIT_SPLIT``). Admission compares the slot count at the start of
-the lookup, as the RTL does, and an invariant holds the slots that are not
-next to ``SLOTS`` - ``RESERVED``. The pipeline model classifies next with the
+``RESERVED`` credits go only to fragments that are ready. In the protocol
+model fragments that the sequence or group check drops are free of the
+split, as the interface specification allows. Two switches take either half
+away (``SLICE_RESERVES``, ``KEEP_CREDIT_SPLIT``). Admission compares the
+slot count at the start of the lookup, as the RTL does, and an invariant
+holds the slots that are not next to ``SLOTS`` - ``RESERVED``. The pipeline model classifies next with the
 pick-register bypass, exactly like ``admit_ready``, and a word held back for
 a slot does not keep its line's order among refused words.
+
+Both senders count readiness per line, as the interface specification
+defines it. A lower origin counts only if it was sent since the line was
+last written, because each model clears its record of a line's
+contributions when the host takes the line. The protocol model clears the
+record as well when ``rst_n`` rises, together with the credits and
+sequences, so a fragment lost in the reset counts as never sent. The
+pipeline model has no resets. In the protocol model two switches take
+either rule away (``READY_PER_INSTANCE``, ``READY_RESTARTS``), and each
+gives a known failure.
 
 The models are cut down in these ways:
 
@@ -396,6 +431,10 @@ What the runs show:
   whatever the sender does, but it adds no liveness of its own.
 - A sender that keeps revision A's rules, rule 5 included, also works on
   revision B (``protocol_a_sender_on_b``).
+- Readiness has to be counted per line and started afresh with the core
+  reset. Counted per line address, or kept across a reset, it lets a
+  fragment that is not next take the last credit
+  (``protocol_b_ready_address``, ``protocol_b_ready_reset``).
 - Rule 4 still binds (``protocol_b_rule4``). Ready fragments of a new line
   can hold the last credits while every line entry waits for an origin that
   can no longer be sent.
@@ -470,7 +509,9 @@ where marked.
 
 - The sender reloads 64 credits per slice when ``rst_n`` rises, and ignores
   ``credit_return`` while ``rst_n`` is low. Pulses can still arrive in the
-  three edges after ``rst_n`` falls.
+  three edges after ``rst_n`` falls. The rest of the sender's state (its
+  sequences, open lines and sent contributions) starts afresh at the same
+  point.
 - Sender rule 5 counts a held fragment that the checks will drop as if it
   were next, because its credit comes back without help. "Held by the
   engine" excludes credits already pulsing on ``credit_return``.
@@ -508,6 +549,9 @@ where marked.
 - The credit split of revision B exempts fragments that the sequence or
   group check drops, as rule 5 does, since their credit comes back from the
   top.
+- Readiness is counted per line, from the line's first fragment after its
+  previous write, which is the count of rule 4. The models' senders did
+  this from the start, and the interface specification now says so.
 - The guarantee of revision B rests on the sender's split, and the interface
   specification states it so. A revision B sender may drive either
   revision, and rule 4 stays in force.

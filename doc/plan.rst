@@ -340,13 +340,28 @@ detail in the microarchitecture notes of the slice and the top.
 
 ECO 1 changes the S2 admission decision only. The slot count is compared in
 ``slice_credit``, and ``slice_lines`` joins the result with the existing
-next-in-order signal of the word in S2. The credit return, ``in_stall``
-and the slice's pins stay, so a slice still returns 64 credits and the top
-needs no change for it. The sender's side changes instead. Revision B
-replaces sender rule 5 by a split of each slice's 64 credits, in which the
-last four go only to fragments whose lower origins have all been sent.
-The Murphi models check the rule with and without the slice's part, and the
-models note records what each part contributes.
+next-in-order signal of the word in S2. It changes the slice's accept stall
+and its credit count in this way:
+
+- Accept stall. In revision A a word is refused at S2 only when its line
+  finds no free line entry. ECO 1 adds a second refusal. A fragment that is
+  not next is refused while 60 or more slots are in use, and it waits in the
+  ingress queue with its credit held, as any refused word does. The last
+  four free slots therefore only ever take next fragments.
+- Credit count. Each slice's 64 credits are split at the sender into 60
+  for any fragment and four for fragments that are ready, or that the checks
+  will drop. The split replaces sender rule 5.
+
+``in_stall``, ``credit_free`` and the 64 credits per slice stay as they are.
+The slice's pins are frozen, and keeping the credit protocol lets the top
+stay unchanged for ECO 1. The slice still frees one credit per slot and per
+drop. It has no way to mark the last four credits, and needs none, because
+only the sender knows which fragments are ready. ``in_stall`` guards the
+ingress queue. A word is held back only while 60 or more slots are in use,
+and it holds one of the 64 credits itself, so at most four wait in the queue
+and its depth and four-word margin still suffice. The Murphi models check
+the split with and without the slice's part, and the models note records
+what each part contributes.
 
 ECO 2 detects the non-finite line on the output register of ``rae_merge``
 and sets the cause in ``rae_regs``. Its three flops (``event_nonfinite``,
@@ -354,8 +369,14 @@ and sets the cause in ``rae_regs``. Its three flops (``event_nonfinite``,
 existing interrupt registers in the centre gap, on the ungated core clock
 leaves that clock those registers, and join the top's core scan chains.
 The ``ID`` revision field moves from 1 to 2 in the same ECO, so software
-can tell the revisions apart, and it covers both ECOs because they ship
-together.
+can tell the revisions apart.
+
+Revision B is both ECOs together. ECO 2 is applied only to the top database
+whose four slices carry ECO 1, and it is signed off there, with the views
+and GDS of the ECO 1 slice. No database carries ECO 2 without ECO 1, so
+``ID`` revision 2 always means both. If ECO 1 is not released, ECO 2
+waits with it. A stepping with ECO 2 alone would need a
+revision value, databases and a sign-off of its own, and none is planned.
 
 Outlines, pins, macros and the power grid are fixed for both. Both levels
 keep placement room beside the changed units, and the flush of every scan

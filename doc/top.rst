@@ -338,9 +338,6 @@ after ``rst_n``.
 Decisions beyond the interface specification
 --------------------------------------------
 
-- ``INT_ENABLE`` has four bits in revision A. Bit 4 reads 0 like the
-  reserved cause.
-- ``TABLE_INDEX`` holds bits [8:0] and reads 0 above them.
 - A failing table command leaves ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``
   unchanged.
 - A write from APB writes all 64 bits of a sequence entry, reserved bits

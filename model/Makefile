@@ -81,7 +81,8 @@ FAILURES := protocol_rule4 protocol_rule5 protocol_core_reset protocol_apb_reset
             pipeline_pick_bypass pipeline_pick_bypass_reuse pipeline_spacing \
             pipeline_buffer_compare pipeline_drain_room pipeline_free_on_forward \
             pipeline_read_priority pipeline_refused_order \
-            protocol_b_split protocol_b_rule4 pipeline_b_split
+            protocol_b_split protocol_b_rule4 pipeline_b_split \
+            protocol_b_ready_address protocol_b_ready_reset
 
 NO_RESETS := -e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 0;/' -e 's/^  APB_RESETS: 1;/  APB_RESETS: 0;/'
 
@@ -157,6 +158,21 @@ protocol_b_rule4_EDIT := $(REVISION_B) \
   -e 's/^  KEEP_RULE_4: true;/  KEEP_RULE_4: false;/' $(NO_RESETS)
 protocol_b_rule4_EXPECT := deadlock
 protocol_b_rule4_THREADS := 1
+
+# Readiness by group and line address alone, and readiness kept across a
+# core reset. Each lets a fragment that is not next take the last credit.
+protocol_b_ready_address_SOURCE := protocol.m
+protocol_b_ready_address_EDIT := $(REVISION_B) \
+  -e 's/^  READY_PER_INSTANCE: true;/  READY_PER_INSTANCE: false;/' $(NO_RESETS)
+protocol_b_ready_address_EXPECT := deadlock
+protocol_b_ready_address_THREADS := 1
+
+protocol_b_ready_reset_SOURCE := protocol.m
+protocol_b_ready_reset_EDIT := $(REVISION_B) \
+  -e 's/^  READY_RESTARTS: true;/  READY_RESTARTS: false;/' \
+  -e 's/^  APB_RESETS: 1;/  APB_RESETS: 0;/'
+protocol_b_ready_reset_EXPECT := deadlock
+protocol_b_ready_reset_THREADS := 1
 
 # With three slots and two lines no sender can park three fragments that are
 # not next, so the split is taken off at two slots.

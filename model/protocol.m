@@ -24,6 +24,8 @@ const
   REQUEST_LOW_SEEN: true;        -- a request level held for a pclk is seen
   KEEP_CREDIT_SPLIT: true;       -- revision B sender rule 1
   SLICE_RESERVES: true;          -- revision B slice holds back its last slots
+  READY_PER_INSTANCE: true;      -- readiness counts sends since the line's last write
+  READY_RESTARTS: true;          -- readiness record cleared when rst_n rises
 
 type
   origin_t: 0..ORIGINS-1;
@@ -55,6 +57,7 @@ var
   credits: credit_t;
   next_sequence: array[origin_t] of sequence_t;
   sent: array[address_t] of array[origin_t] of boolean;
+  counted: array[address_t] of array[origin_t] of boolean;  -- sends that make a fragment ready
   known: boolean;                    -- software knows the descriptor
   known_count: count_t;
 
@@ -223,7 +226,8 @@ end;
 
 -- Revision B sender rule 1, for a fragment about to take one of the last
 -- RESERVED credits. The top returns the credit of a sequence or group drop
--- by itself, so those fragments are free.
+-- by itself, so those fragments are free. A lower origin counts only if it
+-- was sent since the line's last write and since rst_n last rose.
 function split_holds(o: origin_t; a: address_t; fate: fate_t): boolean;
 begin
   if !REVISION_B | !KEEP_CREDIT_SPLIT | credits > RESERVED then
@@ -232,7 +236,7 @@ begin
   if fate = DUPLICATE | fate = GAP | fate = GROUP_DROP then
     return true;
   end;
-  return forall p: origin_t do p < o -> sent[a][p] end;
+  return forall p: origin_t do p < o -> counted[a][p] end;
 end;
 
 function can_send(): boolean;
@@ -319,6 +323,9 @@ begin
   for a: address_t do
     for o: origin_t do
       sent[a][o] := false;
+      if READY_RESTARTS then
+        counted[a][o] := false;
+      end;
     end;
   end;
   known := true;
@@ -337,6 +344,11 @@ end;
 startstate "after both resets"
 begin
   clear_core();
+  for a: address_t do
+    for o: origin_t do
+      counted[a][o] := false;
+    end;
+  end;
   restart_sender();
   core := CORE_RUN;
   core_reset_pin := false;
@@ -366,6 +378,7 @@ ruleset o: origin_t; a: address_t do
     send(o, a, next_sequence[o], COMBINE);
     next_sequence[o] := increment(next_sequence[o]);
     sent[a][o] := true;
+    counted[a][o] := true;
   end;
 
   -- A second contribution is sent only while another contributor is
@@ -431,6 +444,9 @@ begin
     "line written that the sender did not complete";
   for o: origin_t do
     sent[w][o] := false;
+    if READY_PER_INSTANCE then
+      counted[w][o] := false;
+    end;
   end;
   for i: 0..WRITE_DEPTH-1 do
     if i + 1 < WRITE_DEPTH then
