@@ -329,14 +329,14 @@ detail in the microarchitecture notes of the slice and the top.
      - a fragment that is not next is admitted only while fewer than 60
        slots are in use
      - none
-     - about 15, budget 1,653 (2% of the 82,653 placed cells of run slice-9)
+     - about 15, budget 1,653 (2% of the 82,657 instances of run slice-9, fill and taps aside)
    * - 2
      - ``rae_top``
      - ``rae_merge``, ``rae_regs``
      - ``NONFINITE`` flag, cause bit 4, ``ID`` revision 2
      - 3
-     - about 70, budget about 1,200 (2% of the top's 60,439 placed cells in
-       run top-16)
+     - about 70, budget 1,214 (2% of the 60,700 instances of run top-20,
+       fill and taps aside)
 
 ECO 1 changes the S2 admission decision only. The slot count is compared in
 ``slice_credit``, and ``slice_lines`` joins the result with the existing

@@ -23,7 +23,7 @@ start = "$start/6_final.odb"
 keep = ["pins", "outline"]
 reason = "ECO 1 is placed and routed on revision A's slice; pins and outline stay, and the added, removed and moved cells are held to 2% of the start's instances by the goals below"
 
-# 2% of revision A's 82,653 placed instances (slice-8)
+# 2% of the 82,657 instances of revision A's routed slice (slice-9), fill and taps aside
 [[goal]]
 figure = "cells_added"
 max = 1653

@@ -34,18 +34,18 @@ start = "$start/6_final.odb"
 keep = ["pins", "outline"]
 reason = "ECO 2 is placed and routed on revision A's top; pins and outline stay, and the added, removed and moved cells are held to 2% of the start's instances by the goals below"
 
-# 2% of revision A's 60,439 placed instances (top-20)
+# 2% of the 60,700 instances of revision A's routed top (top-20), fill and taps aside
 [[goal]]
 figure = "cells_added"
-max = 1208
+max = 1214
 
 [[goal]]
 figure = "cells_removed"
-max = 1208
+max = 1214
 
 [[goal]]
 figure = "cells_moved"
-max = 1208
+max = 1214
 
 [[macro]]
 name = "rae_slice"
