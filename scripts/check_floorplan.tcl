@@ -260,6 +260,27 @@ if {$scan == 0 || $plain > 0} {
   puts "scan flops $scan, share 100%"
 }
 
+# CHANNELS
+# Between neighbouring slices of the top, apart from the centre gap between
+# u_slice1 and u_slice2, which holds the top's logic.
+if {$::env(DESIGN_NAME) eq "rae_top"} {
+  set channel_limit [expr {[info exists ::env(RAE_CHANNEL_LIMIT)] ? $::env(RAE_CHANNEL_LIMIT) : 12.0}]
+  foreach {west east} {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set west_inst [lindex [find_insts $west] 0]
+    set east_inst [lindex [find_insts $east] 0]
+    if {$west_inst eq "" || $east_inst eq ""} {
+      fail "no instance $west or $east for the channel between them"
+      continue
+    }
+    set width [expr {[um [[$east_inst getBBox] xMin]] - [um [[$west_inst getBBox] xMax]]}]
+    if {$width > $channel_limit} {
+      fail [format "channel between %s and %s is %.3f um, over %.1f um" $west $east $width $channel_limit]
+    } else {
+      puts [format "channel between %s and %s %.3f um" $west $east $width]
+    }
+  }
+}
+
 if {$failures} {
   utl::error FLW 941 "$failures floorplan checks failed"
 }
