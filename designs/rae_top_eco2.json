@@ -69,7 +69,7 @@
       "+test=one_slice",
       "+test=pipeline",
       "+test=groups",
-      "+test=sequence",
+      "+test=sequence,nonfinite",
       "+test=reuse",
       "+test=backpressure",
       "+test=resets +seed=3 +verilator+rand+reset+2",

@@ -828,7 +828,13 @@ constraints.
 Besides WNS and TNS for setup and hold over the whole block, the check
 reports the worst path into and out of each slice, with its full clock path
 in ``build/stachk/flat/MODE_CORNER/``. The hold of the slice-to-top paths at
-FF is the figure that R13 asks for.
+FF is the figure that R13 asks for, and the check fails when any path into or
+out of a slice has less than the plan's 6 ps of hold at any corner (it does on
+top-20 with slice-9: +0.3 ps out of ``u_slice1`` at FF). In mode ``func`` it
+also reports the clock arrivals of ``clk`` at every register: the mean
+insertion delay and spread of the top's own registers and of each slice's,
+and each slice's mean against the top's; it fails when a register has no
+clock arrival.
 
 Note that ``at_mean_arrival`` takes the mean over every register in the flat
 session, slice registers included, while the top's own sign-off run counts
@@ -852,6 +858,294 @@ Each check was seen to fail on a bad input:
   parasitics were read, 40 s), with three nets taken out of the SPEF of
   ``u_slice1`` (three loaded nets reported without parasitics), and on the
   placed databases, whose negative slack it reports.
+
+Revision B
+----------
+
+Revision B's testbench is revision A's with the changes below, kept as a
+patch in ``eco/`` that ``make eco-tree`` applies after the RTL patches to the
+copy in ``build/eco/revb``. It runs from the project's root on the patched
+RTL and reads the case files of that copy. Both revision B sign-off
+configurations run it with the same twelve runs, and ``+test=`` may name
+several tests, separated by commas, which then follow each other in one
+simulation.
+
+What changes in the bench:
+
+- ``gen_cases.py --revision B`` writes ``sequence.hex`` with ``NONFINITE``
+  among the model's causes, and ``nonfinite.hex``, 40 lines of one or two
+  contributors. The other case files are revision A's. The bench loads the
+  non-finite lines above the generated templates and checks the model's flag
+  of each one against the line's data.
+- Every line taken whose expected value has an element with all ones in bits
+  [30:23] sets the bench's copy of ``NONFINITE``, so every counter check also
+  checks the flag. ``ID`` must read revision 2.
+- The runs of revision A keep revision A's sender (rule 5 included), which
+  the interface specification allows on revision B. With it, up to three
+  fragments that are not next can find 60 slots in use and wait in the
+  ingress queue, so random traffic can reach the held-back path. The bench
+  cannot see at the pins how often it does. Parts marked "split" below use the sender rule
+  of revision B: with four or fewer credits of a slice, only a ready fragment
+  or one that the sequence or group check drops. The bench checks its own
+  sender against the split at every accepted fragment, except for fragments
+  that break it on purpose.
+- A reuse copy in random traffic carries the data of the contribution that it
+  repeats. In revision B the original can wait for a slot while its copy is
+  looked up, and then either one is added (interface specification, section
+  Ordering in revision B).
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what revision B adds or changes
+   * - ``+test=workload``, ``+test=random +seed=1``, ``+seed=2``,
+       ``+test=pipeline``, ``+test=reuse``, ``+test=backpressure``
+     - revision A's traffic, with ``NONFINITE`` expected after every line that
+       holds an infinity or a NaN (the adder corners include overflows)
+   * - ``+test=one_slice``
+     - 63 fragments that are not next on each slice: 60 take slots and three
+       wait (``SLICE_STATUS`` reads 60). Then, twice on each slice, 60
+       fragments that are not ready under the split, ``lw_ready`` held low
+       and one-contributor lines sent until the engine holds all 64 credits:
+       next fragments fill the four held-back slots and ``SLICE_STATUS`` reads
+       64 slots in use. All lines complete once ``lw_ready`` is released.
+   * - ``+test=groups``
+     - ``ID`` 0x5241_02nn among the register reset values
+   * - ``+test=sequence,nonfinite``
+     - ``sequence`` with the model's revision B totals and ``INT_STATUS`` and
+       ``INT_ENABLE`` of five bits, then ``nonfinite`` (below)
+   * - ``+test=resets +seed=3 +verilator+rand+reset+2``
+     - revision A's resets, with the flag expected in traffic
+   * - ``+test=reset_sweep``
+     - Adds the two counterexamples of the protocol model found on the way.
+       A descriptor write whose access starts in each of the first nine pclk
+       cycles after ``rst_n`` falls (minimum core reset) must end, and after
+       the walk the group must drop a fragment and read 0. ``TABLE_INDEX``
+       and ``TABLE_DATA`` are loaded again in the walk, because the core
+       reset clears them and a write performed late would otherwise write
+       zeros. An APB reset of minimum length in a core reset while a write
+       waits, at four offsets, then writes in the core reset and in the
+       first pclk cycle after both, which must end, and a write after the
+       walk that must take effect.
+   * - ``+test=stall``
+     - Revision A's traffic on slice 2 (64 fragments, none next): 60 take
+       slots and four wait, ``SLICE_STATUS`` reads two lines and 60 slots, no
+       credit of slice 2 comes back in 3,000 cycles while the other slices
+       complete 1,800 fragments, and a core reset clears it. The same three
+       lines under the split complete. Revision A's sender with 63 held: 60
+       slots, and the short line completes past the three waiting fragments,
+       leaving 62 credits held. Part 2 under the split on slice 1: 64 lines
+       open, origin 2 of 60 of them, then the four ready origins of a 65th
+       line, which wait for a line entry: ``SLICE_STATUS`` reads 64 lines and
+       60 slots, no credit comes back in 1,000 cycles, and a core reset
+       clears it. Revision A's 65-line, refused-order and queue parts
+       unchanged. Two copies of origin 1 sent before origin 0 of their line
+       on slices 0 and 3 (back to back and 16 cycles apart): both wait with
+       62 credits held and no reuse counted, origin 0 goes ahead, exactly one
+       copy is added and one dropped as a reuse. Random traffic to one slice
+       or mostly one slice under the split, with drops of every kind, four
+       phases.
+
+``nonfinite`` runs these parts:
+
+- Each of the 40 lines of the model alone, on all four slices: positive and
+  negative infinity, quiet and signalling NaNs of both signs in three
+  positions each as one contributor and in the second of two contributors,
+  overflow of two finite values (0x7F7FFFFF + 0x7F7FFFFF, 0xFF7FFFFF +
+  0xFF000000, 0x7F000000 + 0x7F000000, and the tie 0x7F7FFFFF + 0x73000000),
+  infinities of opposite sign, and finite lines at the top of the range that
+  must not set the flag (0x7F7FFFFF + 0x72FFFFFF included). ``INT_STATUS``
+  and ``CNT_LINES`` are read after each line, and a set flag is cleared.
+- A flagged line held on ``lw_valid`` for 200 cycles does not set the flag.
+  Taken at edge E, it raises ``irq`` within 3 ``clk`` cycles and 30 ns with
+  the cause enabled, and the first access set up after E + 1 reads the flag
+  and ``CNT_LINES`` with the line counted.
+- Writes to ``INT_STATUS`` without bit 4 leave it, ``INT_ENABLE`` written
+  with all ones reads 0x1F, ``irq`` follows bit 4 only while it is enabled,
+  and a finite line leaves the flag clear.
+- A clearing write with a flagged line taken at every edge from before its
+  setup edge to ten edges after it ends. A line taken before the setup edge
+  must leave the flag clear and one taken after ``apb_pready`` must leave it
+  set. Lines taken in between may do either, and the bench prints how many
+  did which.
+- An ``INT_ENABLE`` write of bit 4, set and cleared, with a flagged line
+  taken at eight edges across it. The flag is set afterwards and ``irq``
+  follows the new enable.
+- ``rst_n`` alone at five offsets to the edge that takes a flagged line, from
+  two edges before its fall to two edges after it, with the flag already set
+  and enabled. The flag, its enable and ``irq`` are 0 after the reset, and
+  an access in the first pclk cycle after it reads ``INT_STATUS`` as 0 or
+  ends with ``apb_pslverr``.
+- ``apb_presetn`` alone with the flag set, and with a flagged line taken
+  during the reset: ``irq`` is low from 30 ns into the reset, the first
+  access after it reads the flag and its enable, and ``irq`` is high six
+  pclk cycles after the rise. Clearing writes cut by the reset at six
+  offsets take effect or are lost, and ``irq`` matches the result.
+- Both resets with the flag set: everything 0 and ``irq`` low, with an access
+  in the first pclk cycle after them.
+- Each reset alone and both together at their minimum length in traffic of
+  flagged and finite lines, with a fragment held on ``frag_valid`` through
+  the core reset, as in ``resets``.
+
+Expectations changed from revision A
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run and check
+     - revision A
+     - revision B
+   * - every run, ``ID`` after reset
+     - 0x5241_01nn
+     - 0x5241_02nn
+   * - every counter check, ``INT_STATUS``
+     - causes 0 to 3
+     - bit 4 set by any line taken with an infinity or a NaN
+   * - ``sequence``, totals of the model and the writes that enable and clear
+       every cause
+     - causes 0x07, writes of 0xF
+     - causes 0x17, writes of 0x1F
+   * - ``one_slice``, 63 fragments that are not next
+     - ``SLICE_STATUS`` 63 slots
+     - 60 slots, three fragments waiting
+   * - ``stall``, 64 fragments that are not next
+     - three lines, 64 slots
+     - two lines, 60 slots, four fragments waiting
+   * - ``stall``, 63 that are not next after the core reset
+     - three lines, 63 slots
+     - two lines, 60 slots, and 60 slots with 62 credits held once the short
+       line is written
+   * - random traffic, reuse copies
+     - random data, the first copy kept
+     - the data of the original, as either copy may be added
+
+Murphi failures
+~~~~~~~~~~~~~~~
+
+The known failures of revision A keep their runs (see the models note,
+section Known failures). Revision B's failures and the counterexamples found
+while its runs were built are replayed at the pins here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model failure
+     - run and part
+   * - ``protocol_b_split``, ``pipeline_b_split``
+     - ``stall``, slice 2 with revision A's traffic, then the same lines under
+       the split
+   * - ``protocol_b_rule4``
+     - ``stall``, 65 lines under the split on slice 1
+   * - two waiting copies of one contribution, no cover in the models
+     - ``stall``, copies held back on slices 0 and 3
+   * - ``protocol_core_reset``, three-thread traces
+     - ``reset_sweep``, descriptor writes in the first pclk cycles after
+       ``rst_n`` falls
+   * - ``protocol_request_low``, three-thread deadlock
+     - ``reset_sweep``, APB reset in a core reset while a write waits
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``rae_model.py`` takes ``--revision A`` (the default) or ``B``. Its engine
+then tracks slots, line entries and waiting words per slice, holds the last
+four slots back for next fragments in revision B, and sets ``NONFINITE``
+when it writes a line with an infinity or a NaN. Run on its own with
+``--revision B`` it also checks the stall cases of the bench against the
+slice status that they must leave, and the flag of eight single lines. With
+the default the model prints what it printed before, and
+``gen_cases.py`` writes the four case files of revision A unchanged (compared
+byte for byte with the committed files).
+
+Results
+~~~~~~~
+
+On the patched RTL every run passes, in the bench's own runs and in
+``signoff run --only lock,design,bench`` of both revision B configurations.
+The machine was also routing (load average about 15), so the times are
+high. Sign-off's bench check counted 30.3 s of simulation for
+``rae_top_eco2`` and 30.0 s for ``rae_slice_eco1``, against 22.3 s for
+revision A's bench in its last sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``workload``
+     - pass, 1,000 fragments per 1,000 cycles
+     - 1.1 s
+   * - ``random`` (both), ``pipeline``, ``groups``, ``reuse``,
+       ``backpressure``, ``resets``
+     - pass
+     - 13.1 s
+   * - ``one_slice``
+     - pass
+     - 4.9 s
+   * - ``sequence,nonfinite``
+     - pass, 34 of the 45 lines taken inside a clearing write left the flag
+       set
+     - 3.5 s
+   * - ``reset_sweep``
+     - pass
+     - 5.6 s
+   * - ``stall``
+     - pass
+     - 4.3 s
+
+``stall`` also passed with seeds 2 to 5 (two of them from a random start
+state), ``nonfinite`` with seeds 2 to 4, ``one_slice`` with seeds 6 and 7,
+``random`` with seeds 3, 4 and 7, ``reuse`` with seed 5, ``resets`` with seed
+8 and ``reset_sweep`` with seed 5 from a random start state.
+
+An earlier draft of the bench gave random reuse copies random data.
+``stall +seed=2`` then failed in the random traffic under the split, with
+element 0 of a six-contributor line written as 0x4C57880A where 0xC6777B5D
+was expected. The copy had been added in place of an original that waited
+for a slot, which the specification allows, so the copies now carry the
+original's data.
+
+Each new check was seen to fail on a bad input:
+
+- Revision A's RTL fails every run at the ``ID`` check. With revision 1
+  accepted in a scratch copy of the bench, every run but ``reset_sweep``
+  fails on the flag (``INT_STATUS`` reads 0x0 where 0x10 is expected).
+- With the flag checks also switched off and failures made non-fatal,
+  revision A's RTL fails ``one_slice`` on 63 slots in use, ``stall`` on 64
+  and 63 slots with three lines, and both held-back pairs (61 credits held,
+  the copy dropped at once), ``sequence`` on the model's totals, and
+  ``nonfinite`` on all 32 flagged lines and on ``irq`` after a taken line.
+  The split re-send, the 65 lines under the split, the held-back slots filled
+  by next fragments and the random traffic under the split pass on revision
+  A as well, as the models note predicts.
+- The descriptor replay of ``reset_sweep`` fails on a scratch register block
+  that performs a table write refused in the walk once the walk ends
+  (starts 7 and 8: the fragment passes and the group reads count 2).
+- The APB reset replay fails on a scratch APB slave whose request is not
+  cleared by ``apb_presetn``: the next access never ends.
+- The model's own check with ``--revision B`` fails with three held-back
+  slots instead of four (4 of 16 scenarios) and with NaNs left out of the
+  flag (2 of 16).
+
+Not checked in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The edge C at which the core performs a clearing write is not visible at
+  the pins, so a set and a clear in the same ``clk`` cycle are checked only
+  through the bounds above.
+- A slot freed in the cycle of a lookup, and a fragment looked up while the
+  origin below it is being picked, are not told apart from other timings at
+  the pins.
+- Which of two waiting copies is added, as in revision A.
+- ``SLICE_STATUS`` open lines while ``lw_ready`` is held low, where lines in
+  the drain count and those in the top's buffers do not. Only the slot count
+  is checked there.
 
 Weaknesses
 ----------

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import os
 import random
 import sys
@@ -185,8 +186,8 @@ GROUP_ONE_BASE = 0xFFFFFF00
 VERDICT_CODE = {model.COMBINED: 0, model.DUPLICATE: 1, model.GAP: 2, model.GROUP_DROP: 3}
 
 
-def sequence_rows(rng, one_templates, contributions, templates):
-    engine = model.Engine()
+def sequence_rows(rng, one_templates, contributions, templates, revision="A"):
+    engine = model.Engine(revision)
     rows = []
     for origin in SEQUENCE_ORIGINS:
         engine.write_sequence(origin, SEQUENCE_START[origin])
@@ -226,6 +227,86 @@ def sequence_rows(rng, one_templates, contributions, templates):
     return rows
 
 
+# NON-FINITE LINES
+# Revision B flags every line written with an infinity or a NaN. Each case
+# is four rows: a header (count in [7:0], the expected flag in [8], the
+# element of interest in [23:16]), two contributions and the line. A header
+# with count 0 ends the file.
+
+NONFINITE_CLASSES = [0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00123, 0x7F800001, 0xFFA5A5A5]
+
+# Pairs of contributions for one element, and whether the line is meant to be flagged
+NONFINITE_PAIRS = [
+    (0x7F7FFFFF, 0x7F7FFFFF, True),
+    (0xFF7FFFFF, 0xFF000000, True),
+    (0x7F000000, 0x7F000000, True),
+    (0x7F7FFFFF, 0x73000000, True),
+    (0x7F800000, 0xFF800000, True),
+    (0x7FC00000, 0x7F800000, True),
+    (0x7F800001, 0x3F800000, True),
+    (0xFF800000, 0x7F7FFFFF, True),
+    (0x7F7FFFFF, 0x72FFFFFF, False),
+    (0xFF7FFFFF, 0xF2FFFFFF, False),
+    (0x7F7FFFFF, 0xFF7FFFFF, False),
+    (0x7F7FFFFF, 0x00000001, False),
+    (0x7F000000, 0x7E800000, False),
+]
+
+
+def nonfinite_cases(rng):
+    cases = []
+
+    def finite_row():
+        return [_float(rng, 100, 150) for _ in range(model.ELEMENTS)]
+
+    # One contributor with one non-finite element, every class in three positions
+    for index, value in enumerate(NONFINITE_CLASSES):
+        for step in range(3):
+            position = (index + 6 * step) % model.ELEMENTS
+            row = finite_row()
+            row[position] = value
+            cases.append((position, [row], True))
+
+    # A non-finite second contribution
+    for index, value in enumerate(NONFINITE_CLASSES):
+        position = (7 * index + 3) % model.ELEMENTS
+        second = finite_row()
+        second[position] = value
+        cases.append((position, [finite_row(), second], True))
+
+    # Sums at the edge of the range, with the other elements finite
+    for index, (first_value, second_value, flagged) in enumerate(NONFINITE_PAIRS):
+        position = (5 * index + 2) % model.ELEMENTS
+        first = finite_row()
+        second = finite_row()
+        first[position] = first_value
+        second[position] = second_value
+        cases.append((position, [first, second], flagged))
+
+    # Finite lines at the top of the range
+    cases.append((0, [[0x7F7FFFFF] * model.ELEMENTS], False))
+    cases.append((0, [[0xFF7FFFFF if element % 2 else 0x7F7FFFFF for element in range(model.ELEMENTS)]], False))
+    cases.append((0, [[0x7F000000 | element for element in range(model.ELEMENTS)],
+                      [0xFEFFFFFF - element for element in range(model.ELEMENTS)]], False))
+
+    rows = []
+    for position, contributions, flagged in cases:
+        engine = model.Engine("B")
+        engine.write_descriptor(1, model.make_descriptor(0, len(contributions)))
+        for origin, data in enumerate(contributions):
+            engine.accept(model.make_header(0x10, 1, 0, origin), data)
+        host, line = engine.written[0]
+        flag = bool(engine.causes & (1 << model.CAUSE_BIT[model.NONFINITE]))
+        if flag != flagged or flag != model.line_nonfinite(line):
+            raise RuntimeError(f"non-finite case at element {position}: flag {flag}, meant {flagged}")
+        padded = contributions + [[0] * model.ELEMENTS] * (2 - len(contributions))
+        rows.append(len(contributions) | (int(flag) << 8) | (position << 16))
+        rows += [model.pack_elements(row) for row in padded]
+        rows.append(model.pack_elements(line))
+    rows.append(0)
+    return rows
+
+
 # OUTPUT
 
 def write_hex(name, words, digits):
@@ -236,6 +317,12 @@ def write_hex(name, words, digits):
 
 
 def main():
+    global CASES
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--revision", choices=model.REVISIONS, default="A")
+    parser.add_argument("--cases", default=CASES, help="output folder, tests/cases by default")
+    arguments = parser.parse_args()
+    CASES = arguments.cases
     os.makedirs(CASES, exist_ok=True)
     rng = random.Random(20240611)
 
@@ -261,7 +348,10 @@ def main():
     write_hex("expected.hex", [model.pack_elements(row) for row in expected], 128)
 
     one_templates = [index for index, (_, count) in enumerate(templates) if count == 1]
-    write_hex("sequence.hex", sequence_rows(random.Random(7), one_templates, contributions, templates), 32)
+    write_hex("sequence.hex", sequence_rows(random.Random(7), one_templates, contributions, templates,
+                                            arguments.revision), 32)
+    if arguments.revision == "B":
+        write_hex("nonfinite.hex", nonfinite_cases(random.Random(20270301)), 128)
 
 
 if __name__ == "__main__":
