@@ -314,6 +314,16 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      - none
      - 0 judged (sign-off, 430 windows)
      - 9,855.6 of standard cells (1 new cell in the ECO)
+   * - top-21
+     - ``rae_top``
+     - ae6aa73 to 65f7185 (flow in one pass: fixed slice input transition budget, slice offsets at the tree, one closure stage), RTL f5fc465, slice-9 with views at the budget
+     - routed, final stage; closure stage running (no sign-off)
+     - -2.7 at global route; -19.5 final stage, WC
+     - -3.4 at global route
+     - -14.7 at BC, final stage (6 endpoints under 0)
+     - none
+     - 0 router violations (eight passes)
+     - 154,705 with the slices (73% of the core)
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``
@@ -326,4 +336,5 @@ Records: ``slice-2.rst``, ``slice-6.rst``, ``slice-7.rst``, ``top-4.rst``,
 (with the trial top-11), ``slice-8.rst`` (with slice-9), ``top-12.rst``,
 ``top-13.rst``, ``top-14.rst`` (with its own checks), ``top-15.rst``,
 ``top-16.rst``, ``top-17.rst``, ``top-18.rst``, ``top-19.rst`` and
-``top-20.rst`` (with its own checks).
+``top-20.rst`` (with its own checks) and ``top-21.rst`` (the flow in one
+pass, to its final stage).

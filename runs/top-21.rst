@@ -1,0 +1,137 @@
+top-21: the top in one pass, first trial
+========================================
+
+top-21 is the first run of the top's flow as ``make top-close`` now builds
+it in one pass (commits ae6aa73 to 65f7185, RTL f5fc465, twelve threads),
+on slice-9's layout with its views rewritten at the slice input transition
+budget of 250 ps. It reuses nothing of an earlier top run: synthesis,
+floorplan and placement ran again from the frozen RTL.
+
+What is new against top-10, the last full run of the top's flow:
+
+- the slice's views at a fixed input transition budget (250 ps at WC), with
+  every input's constraints from its own paths;
+- each slice's clock arrival set at the tree step from its setup slack and
+  its inputs' hold at BC;
+- long two-pin nets buffered at global route;
+- one closure stage on the routed top (``top_close.tcl``) in place of the
+  six ECO rounds.
+
+Tree
+----
+
+The register tree was delayed by ten ``BUFx4`` at the clock port until the
+slices' registers and the top's agreed at WC (top registers 6.3 ps after
+the slices'); at BC the slices' registers were then 22.7 ps late. The
+slice offsets (``4_slice_offsets.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - setup at WC, inputs
+     - setup at WC, outputs
+     - hold at BC, inputs
+     - delay buffers
+   * - ``u_slice0``
+     - +1.4 ps
+     - +523.0 ps
+     - +6.6 ps
+     - 0
+   * - ``u_slice1``
+     - +63.7 ps
+     - +689.3 ps
+     - +5.7 ps
+     - 0
+   * - ``u_slice2``
+     - +105.4 ps
+     - +571.1 ps
+     - +5.5 ps
+     - 0
+   * - ``u_slice3``
+     - +13.9 ps
+     - +401.8 ps
+     - +50.6 ps
+     - 3
+
+``u_slice3`` was clocked three buffers later (its inputs then read +83.1 ps
+of setup and +6.2 ps of hold at BC), as the ECO round of top-18 had found
+by hand with four. A first start of this run, whose rule took no account of
+the inputs' hold, gave all four slices four buffers; it was stopped at
+global route and the rule corrected.
+
+Global route
+------------
+
+No overflow (20.6% of the tracks used, M7 at 4.2%). No long two-pin net
+needed a buffer. Clock pins over 50 ps at WC: 531 pins on 92 nets before
+their split, 9 pins on 2 nets at 72.2 ps after three rounds. Port registers
+within 39.5 ps of the mean after three rounds. Setup after the repair
+-2.72 ps (TNS -3.42 ps) at WC. Hold before its repair: 519 endpoints at WC
+(worst -101.5 ps) and 1,748 at BC (worst -91.0 ps); after it, none at WC and
+5 at BC (worst -11.5 ps).
+
+The stage took 110 minutes, against 43 for top-10: the hold repair worked
+through every endpoint under its 5 ps margin, and the slice's fast view,
+whose hold constraints now come from the inputs' own paths, is 12 to 28 ps
+stricter than write_timing_model's, which adds the paths into the slices
+to that list.
+
+Detailed route
+--------------
+
+The first start of the detailed route was killed by the kernel's OOM killer
+after 26 minutes at 22.7 GB, while an ECO trial route of 29 GB, the slice's
+sign-off and the top's route shared the machine's 47 GB; the route was
+started again from the global route's database. The second start routed
+clean in 68 minutes on twelve threads (24,531 violations after the first
+pass, then 4,486, 3,223, 153, 5, 1, 1, 0), 28.7 GB at its peak, no
+antenna violation.
+
+Final stage
+-----------
+
+- Clock-pin slew at TC: worst 49.2 ps, no swap needed.
+- Hold mend: 686 endpoints under the 5 ps margin at first (worst -30.0 ps);
+  930 threshold swaps over five rounds left 6 endpoints under 0 ps, worst
+  -14.7 ps at BC.
+- Setup and slew mend: 23 swaps for setup and 39 for slew, 3 refused for
+  hold; setup -19.5 ps at WC (9 endpoints under the 5 ps margin), 19 pins
+  over their slew limit.
+- Standard-cell area 154,705 um2 with the slices (73% of the core).
+
+Against top-10's final stage (setup -45.5 ps, 456 pins over the slew limit
+at sign-off), the routed top needs far less from its closure stage, which
+was running when this record was written: its result and the top's sign-off
+are not in this record.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - peak memory
+   * - global placement
+     - 4.1 minutes
+     - 1.0 GB
+   * - placement's setup repair
+     - 1.7 minutes
+     - 1.3 GB
+   * - tree (with the slice offsets)
+     - 6.2 minutes
+     - 1.9 GB
+   * - global route with its repairs
+     - 110 minutes
+     - 4.2 GB
+   * - detailed route (second start)
+     - 68 minutes
+     - 28.7 GB
+   * - final stage
+     - about 35 minutes
+     - 5.6 GB
+
+Not run on top-21: the closure stage to its end, the sign-off, flat timing
+and the own checks.
