@@ -68,6 +68,18 @@ if {![file exists $spef]} {
 # -66.0 ps at WC, which the final stage had mended by swaps, and its repair
 # spent itself there.
 # A swap keeps a cell's layout and its nets' extracted parasitics.
+# The fill database was written before the final stage made its swaps, some
+# of them to RVT, so it lacks the RVT library.
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    if {[string match *asap7sc7p5t_28_R_1x_* [file tail $lef]]} {
+      read_lef $lef
+    }
+  }
+}
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+  utl::error FLW 1031 "no RVT library among ADDITIONAL_LEFS, so the final stage's swaps cannot be made again"
+}
 set swaps_file $::env(RESULTS_DIR)/6_0_close_in_swaps.txt
 if {[file exists $swaps_file]} {
   set block [ord::get_db_block]
