@@ -67,14 +67,14 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=one_slice",
-      "+test=pipeline",
+      "+test=pipeline,sequence_rewrite",
       "+test=groups",
       "+test=sequence,nonfinite",
-      "+test=reuse",
+      "+test=reuse,readiness",
       "+test=backpressure",
       "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=reset_sweep",
-      "+test=stall"
+      "+test=stall,register_bits"
     ]
   },
   "spec": "doc/interface.rst",

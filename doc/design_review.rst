@@ -225,8 +225,8 @@ netlist.
        previous write (the count of rule 4). Both models' senders already
        counted readiness this way, and the models note says so.
      - Murphi ``protocol_b``, ``protocol_b_three``, ``pipeline_b``; known
-       failure ``protocol_b_ready_address``; bench ``+test=readiness``
-       parts 1 and 2
+       failure ``protocol_b_ready_address``; bench run
+       ``+test=reuse,readiness``, ``readiness`` parts 1 and 2
    * - B2
      - The sender's state across a core reset was not given. Origin 0 of
        X1 to X4 is sent, one accepted in the edges after ``rst_n`` falls,
@@ -238,7 +238,8 @@ netlist.
        credits, sequences, open lines and sent contributions. Every
        fragment sent before then counts as never sent.
      - Murphi ``protocol_b`` (one core reset); known failure
-       ``protocol_b_ready_reset``; bench ``+test=readiness`` part 3
+       ``protocol_b_ready_reset``; bench run ``+test=reuse,readiness``,
+       ``readiness`` part 3
    * - B3
      - A sequence-table write could race fragments of that origin, so the
        sender could not know which fragments pass. Origin 0 of X1 to X4
@@ -251,8 +252,9 @@ netlist.
        while no fragment of that origin is between the pins and its
        sequence check, with a way to see that from the entry. The race
        keeps its order-free outcome.
-     - bench ``+test=sequence_rewrite`` (the models have no sequence-table
-       writes)
+     - bench run ``+test=pipeline,sequence_rewrite``, part 1 only (the
+       models have no sequence-table writes, and the bench does not yet
+       have the rewrite racing a stream of the origin)
    * - B4
      - ECO 1 is meant to change the slice's accept stall and credit count,
        but the plan kept ``in_stall``, ``credit_free`` and the 64 credits
@@ -264,8 +266,8 @@ netlist.
        four ready credits. The pins, ``in_stall`` and the 64 credits stay,
        because the pins are frozen and the top stays unchanged for ECO 1.
        No design change.
-     - Murphi ``protocol_b_split``, ``pipeline_b_split``; bench ``stall``,
-       revision B parts 1 and 2
+     - Murphi ``protocol_b_split``, ``pipeline_b_split``; bench run
+       ``+test=stall,register_bits``, ``stall`` revision B parts 1 and 2
    * - B5
      - Bits [31:5] of ``INT_STATUS`` and ``INT_ENABLE``, and the unused
        bits of ``STATUS`` and ``SLICE_STATUS``, had no read value and no
@@ -275,7 +277,7 @@ netlist.
      - In both revisions a bit with no listed field, or listed as reserved,
        reads 0 and ignores writes. ``TABLE_CMD`` is the exception. This is
        what the RTL of both revisions does.
-     - bench ``+test=register_bits`` part 1
+     - bench run ``+test=stall,register_bits``, ``register_bits`` part 1
    * - B6
      - A revision A driver that writes ``INT_ENABLE`` with 0x1F or all ones
        and clears only the causes it knows (0xF) enables ``NONFINITE`` on
@@ -284,7 +286,7 @@ netlist.
      - Reserved register bits are written as 0, in both revisions. Revision
        B notes that a driver which does not handle ``NONFINITE`` leaves
        ``INT_ENABLE`` bit 4 at 0.
-     - bench ``+test=register_bits`` part 2
+     - bench run ``+test=stall,register_bits``, ``register_bits`` part 2
    * - B7
      - The ``ID`` revision came with ECO 2 but was said to stand for ECO 1
        too. If ECO 1 were held back, a top with ECO 2 would read revision
@@ -294,5 +296,6 @@ netlist.
        whose slices carry ECO 1 and is signed off there. No build carries
        ECO 2 alone, and one would need its own revision value and sign-off.
      - revision B sign-off of the top (its slices are the ECO 1 slice);
-       bench ``+test=register_bits`` reads ``ID`` 0x5241_0204 on the build
-       on which ``stall`` checks revision B's admission
+       bench run ``+test=stall,register_bits``, in which ``register_bits``
+       reads ``ID`` 0x5241_0204 in the same simulation in which ``stall``
+       checks revision B's admission

@@ -949,6 +949,52 @@ Runs
        copy is added and one dropped as a reuse. Random traffic to one slice
        or mostly one slice under the split, with drops of every kind, four
        phases.
+   * - ``+test=reuse,readiness``
+     - ``reuse`` as above, then readiness counted per line under the split.
+       Slice 0, count 2: four lines are written with both origins, and
+       origin 1 of 60 other lines takes the general credits (``SLICE_STATUS``
+       60 lines and 60 slots). The earlier origin 0 does not count, so origin
+       0 of the same four addresses goes on the last four credits. It is
+       admitted and combined (60 credits held, 64 lines and 60 slots), and
+       all 64 lines complete with the model's sums and no reuse drop. Slice
+       1: the same order with origin 1 on the last four credits, which breaks
+       the split. The four wait without a line entry (60 lines and 60
+       slots), no credit comes back in 3,000 cycles while the other slices
+       complete 1,800 fragments, and a core reset of minimum length clears
+       it, with every register at its reset value. Slice 2: origin 0 of four
+       lines, the last taken in the first edge after ``rst_n`` falls, then a
+       minimum core reset. The bench's sender starts afresh (64 credits,
+       sequence 0, origin 0's entry reads 0), and slice 0's order completes
+       with new data at the four addresses and ``CNT_ACCEPTED`` counting only
+       what was sent after the reset.
+   * - ``+test=pipeline,sequence_rewrite``
+     - ``pipeline`` as above, then a sequence entry rewritten under rule 3 on
+       slice 3 (count 2). Origin 0 sends sequences 0 to 7, a duplicate (6)
+       and a gap (20), and origin 1 completes the eight lines. With origin 0
+       stopped, its entry is read until it reads 8 with one duplicate and one
+       gap, then written with 0x8000. After 60 fragments of origin 1 are
+       parked, a fragment with the old sequence 8 takes one of the last four
+       credits and is dropped as a duplicate, with its credit back. Origin 0
+       then completes the 60 lines from 0x8000, and the entry reads 0x803C
+       with one duplicate and no gap. The rewrite racing a stream of the same
+       origin is not in the bench yet.
+   * - ``+test=stall,register_bits``
+     - ``stall`` as above, then every register but ``TABLE_CMD`` written with
+       0xFFFFFFFF and then 0: ``INT_ENABLE`` reads 0x1F and then 0,
+       ``TABLE_INDEX`` 0x1FF and then 0, ``TABLE_DATA_LO`` and
+       ``TABLE_DATA_HI`` all 32 bits, and the read-only registers keep their
+       values, with ``ID`` 0x5241_0204 and ``STATUS`` 0. ``TABLE_CMD``
+       written with 0xFFFFFFFF or 0 ends with ``apb_pslverr`` and changes
+       neither ``TABLE_DATA`` nor the entry. With every cause set, a write of
+       0xFFFFFFE0 to ``INT_STATUS`` clears none. Every ``SLICE_STATUS`` read
+       of every revision B run must have bit 7 and bits [31:15] at 0, reads
+       at 64 open lines included. Then a revision A driver with
+       ``INT_ENABLE`` at 0xF: a line with a NaN sets ``INT_STATUS`` to 0x10
+       and ``irq`` stays low for 100 pclk cycles, a duplicate raises it, and
+       a clear of 0xF lowers it and leaves 0x10. With all enables written
+       ``irq`` rises, stays high after a clear of 0xF and falls after a clear
+       of 0x10. Because this follows ``stall`` in one simulation, a top with
+       ECO 2 over slices without ECO 1 fails the run.
 
 ``nonfinite`` runs these parts:
 
