@@ -317,7 +317,7 @@ clocks. Figures marked sign-off come from the whole sign-off run.
    * - top-21
      - ``rae_top``
      - ae6aa73 to 65f7185 (flow in one pass: fixed slice input transition budget, slice offsets at the tree, one closure stage), RTL f5fc465, slice-9 with views at the budget
-     - routed, final stage; closure stage running (no sign-off)
+     - routed, final stage, closure edits (setup -6.0 ps after them); closure route running, no sign-off
      - -2.7 at global route; -19.5 final stage, WC
      - -3.4 at global route
      - -14.7 at BC, final stage (6 endpoints under 0)

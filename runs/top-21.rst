@@ -101,9 +101,35 @@ Final stage
 - Standard-cell area 154,705 um2 with the slices (73% of the core).
 
 Against top-10's final stage (setup -45.5 ps, 456 pins over the slew limit
-at sign-off), the routed top needs far less from its closure stage, which
-was running when this record was written: its result and the top's sign-off
-are not in this record.
+at sign-off), the routed top needs far less from its closure stage.
+
+Closure stage
+-------------
+
+The first start stopped at once on ``FLW-1024``: the fill database predates
+the final stage's swaps, 930 of them to RVT cells, and so lacks the RVT
+library; the stage now reads it first. The second start (commit f236a78) made the 992 swaps again and then, on the top's own extraction:
+
+- port registers 51.6 ps from the mean at worst; 21 leaf nets with early
+  ones got a ``BUFx4`` ahead of their clock pins;
+- the core reset synchronizer's output register, which drives every
+  slice's ``rst_n``, is 116.3 ps from the mean with no register near the
+  mean within 30 um, so it was left where it is (``FLW-0949``); top-10's
+  flat timing read -102.3 ps on that path, and the tree step must place it
+  near the mean in the next run;
+- clock pins at TC: worst 49.2 ps, 2 nets over the 45 ps target, 2 leaf
+  buffers;
+- 426 nets near or over a design rule, 236 data nets of 63 setup endpoints
+  under 25 ps (worst -18.9 ps), then 601 data nets of hold endpoints under
+  5 ps (worst -113.5 ps once the setup repair had run) and 173 of 85
+  boundary endpoints under 12 ps;
+- after the repairs, on placement estimates for the new nets: setup -6.0 ps
+  at WC, hold +13.6 / +9.7 / +5.0 ps at WC / TC / BC, 1 pin over its slew
+  limit; 953 new cells, 2,363 nets touched, 1,410 of them unwired.
+
+Setup stayed 6 ps short of 0 after the repair. The detailed route over the
+kept wires, the final stage on its result and the sign-off were running or
+not started when this record was written.
 
 Stage times
 -----------
