@@ -10,7 +10,7 @@ The routed top of run top-20 (the flow's own routing image): four slices on the 
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| core clock, slice, SS with 5% OCV | setup and hold WNS 0 | setup +11.7 ps, hold +1.7 ps at FF | slice-9, commit 23dffb9; sign-off again at this commit, SIGNOFF PASS |
+| core clock, slice, SS with 5% OCV | setup and hold WNS 0 | setup +11.7 ps, hold +1.7 ps at FF | slice-9, commit 23dffb9; its sign-off run again with the locked die-area goals, SIGNOFF PASS |
 | core clock, top, SS with 5% OCV | setup and hold WNS 0 | setup +1.8 ps in func, +20.1 ps in shift; hold +13.1 ps at SS, +5.5 ps at FF | top-20, commit b2a0508, SIGNOFF PASS |
 | flat timing of the block | WNS 0; 6 ps of hold at the slice boundary | setup +19.9 ps at SS; hold +10.3 ps at SS, +0.3 ps at FF out of `u_slice1` (under 6 ps) | top-20 with slice-9, commit bd4fe38 (`make flat-timing`) |
 | throughput at 4 lanes | 1,000 fragments per kcycle | 1,000 | sign-off bench, slice-9 and top-20 |
@@ -29,9 +29,9 @@ The routed top of run top-20 (the flow's own routing image): four slices on the 
 
 ## Status
 
-Signed off: `signoff/rae_slice.toml` (slice-9, run again on this commit's limits: **SIGNOFF PASS**, 29 passed) and `signoff/rae_top.toml` (top-20: **SIGNOFF PASS**, 29 passed). Neither level was built by one `make signoff` run: top-20 is top-10 carried through six ECO rounds in variant folders. The block is therefore not signed off as make builds it. Open, in `signoff/pending`:
+Signed off: `signoff/rae_slice.toml` (slice-9, run again with the locked die-area goals: **SIGNOFF PASS**, 29 passed) and `signoff/rae_top.toml` (top-20: **SIGNOFF PASS**, 29 passed). Neither level was built by one `make signoff` run: top-20 is top-10 carried through six ECO rounds in variant folders. The block is therefore not signed off as make builds it. Open, in `signoff/pending`:
 
-- `make signoff-base` has not run from a clean checkout to its end. The flow now closes the top in one pass: a fixed slice input transition budget for the slice's views, each slice's clock offset set at the tree, long two-pin nets buffered at global route, and one closure stage on the routed top. Run top-21, its first trial, routed clean and reached the closure stage (runs/top-21.rst).
+- `make signoff-base` has not run from a clean checkout to its end. The flow now closes the top in one pass: a fixed slice input transition budget for the slice's views, each slice's clock offset set at the tree, long two-pin nets buffered at global route, and one closure stage on the routed top. Run top-21, its first trial, routed clean and reached the closure stage, which left setup 6 ps short and the core reset register that drives the slices' `rst_n` 116 ps from the mean clock arrival (runs/top-21.rst).
 - Flat hold at FF out of `u_slice1` is +0.3 ps on top-20, under the plan's 6 ps at the slice boundary, so `make flat-timing` fails there; the closure stage now repairs boundary hold to 12 ps through the views.
 
 Revision B (ECO 1 in the slice, ECO 2 in the top) is specified, model-checked, reviewed (doc/design_review.rst, rows B1 to B7) and written as patches in `eco/`, with its own bench runs: CI runs its bench on both ECO configurations. Its layouts are not built: the functional ECO stage on the routed databases and revision B's sign-off are open, and so is release 1.0. The hand-off views (`make handoff-slice handoff-top`) were built once from slice-9 and top-20.
