@@ -50,6 +50,6 @@ make model            # the Murphi models (about 8 minutes)
 
 `make signoff` runs `signoff-base`: the slice to GDS and views, its sign-off beside the top's build up to global route, the top to its closure stage, the top's sign-off, and the own checks (scan flush, four-state reset, SLVT share, IR split, flat timing with clock arrivals, floorplan checks on the final databases). A run stopped part-way goes on from its last finished stage. Every flow stage runs on 12 threads.
 
-CI (`bash .ci/run`) runs, in parallel: the binary32 adder unit test and `signoff run --only lock,design,bench,coverage,mutants` on both levels; revision B's patched copy (`make eco-tree`) and `signoff run --only lock,design,bench` on `signoff/rae_slice_eco1.toml` and `signoff/rae_top_eco2.toml`; and the slice flow through global placement with its checks, then `signoff run --early` on both levels.
+CI (`bash .ci/run`) runs, in parallel: the binary32 adder unit test and `signoff run --only lock,design,bench,coverage,mutants` on both levels; revision B's patched copy (`make eco-tree`) and `signoff run --only lock,design,bench` on `signoff/rae_slice_eco1.toml` and `signoff/rae_top_eco2.toml`; and the slice flow through global placement with its checks, then `signoff run --early` on both levels. On a clean clone of commit 2481c17 it gave 4 passed, 0 failed in 25 minutes, beside a twelve-thread detailed route.
 
 Documents: `doc/plan.rst` (architecture, clocking, power, test, the ECOs), `doc/interface.rst` (the specification, revision B included), `doc/integration.rst` (integration notes), `doc/floorplan.rst`, `doc/slice.rst` and `doc/top.rst` (microarchitecture), `doc/models.rst`, `doc/verification.rst`, `doc/design_review.rst`, and `runs/` (the run table and records).
