@@ -63,3 +63,4 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/rae_top/base
 include $(RAE_ROOT)/flow/slice.mk
 include $(RAE_ROOT)/flow/top.mk
 include $(RAE_ROOT)/flow/handoff.mk
+include $(RAE_ROOT)/flow/eco.mk
