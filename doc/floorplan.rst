@@ -471,6 +471,203 @@ budget line that it does not read, on a pin without a row of constraints,
 on a library in ns, on a model that it had patched already, and on a
 constraint in the model for which the paths found none.
 
+Functional ECOs
+---------------
+
+A functional ECO changes the logic of a level after netlist freeze without a
+new placement. It starts from revision A's routed database of that level and
+ends with a routed and filled database, its extraction, netlist and GDS in a
+variant of its own. The RTL change is a patch that make applies to a copy of
+``rtl/``. The frozen RTL and the base flow stay as they are, so make still
+rebuilds revision A. One target runs the stage (``flow/eco.mk``)::
+
+  make -f flow/flow.mk eco-rtl eco ECO_LEVEL=rae_slice ECO_VARIANT=eco1 ECO_PATCH=eco/NAME.patch
+
+The stage adds, removes or moves at most 2% of the level's cells (fill
+aside), keeps the outline, pins, RAMs and power grid, and routes only the
+nets whose pins changed.
+
+How it works
+~~~~~~~~~~~~
+
+- **Synthesis.** The patched copy is synthesized with the level's own
+  settings (``eco-synth``). Synthesis is hierarchical, so an unchanged module
+  maps as it did in revision A, and register names follow the RTL.
+- **Comparison.** ``scripts/eco_compare.py`` reads both synthesized netlists
+  through Yosys and compares them endpoint by endpoint: each register's D
+  input, each clock gate's enables, each RAM input and each output port.
+  Every net gets a structural hash, in which buffers, inverter pairs, drive
+  strengths, thresholds and swaps of like pins do not count, and a signature
+  from 4,096 random patterns, with register outputs and ports as the shared
+  inputs. Nets that synthesis mapped differently but that have equal
+  signatures are proved equal by ABC's SAT sweeping. A proved net takes the
+  start's hash, so the logic above it compares equal by structure. An
+  endpoint that is not proved equal is taken as changed.
+- **Patch.** ``scripts/eco_patch.py`` first checks that every unchanged
+  endpoint of the database computes what the patched netlist computes. It
+  then follows each changed cone down the patched netlist and the database
+  side by side, through gates of the same function, to the pins where the
+  two part. Each such pin gets a copy of the patched logic below it. The copy
+  stops at any net that the database already carries, and a register output
+  or port is taken from its nearest buffered copy. The patched database is
+  evaluated again, and every endpoint that the patch touched must match the
+  patched netlist by structure or by proof. An endpoint that fails gets a
+  whole copy of its cone instead, down to nets that the patch left alone.
+- **New and removed registers.** A new register becomes an ``SDFH`` scan
+  flop of the drive that synthesis chose. It takes the clock leaf net of the
+  nearest register on the same clock port and clock gate, and that
+  register's scan enable. It goes into the chain of the nearest scan flop,
+  just ahead of that flop's successor, so the hold buffers on the chain stay
+  in front of it. A removed register leaves its chain closed over it.
+- **Edit.** ``flow/scripts/eco_edit.tcl`` applies the patch to the start
+  database, sweeps the logic left without loads, places each new cell at the
+  mean of its pins and legalizes the new cells with every other cell locked.
+  Paths through the new cells are timed on placement estimates, with the
+  start's extraction on every other net. Setup and hold are repaired on the
+  new nets alone, and an endpoint still under the hold margin gets
+  ``HB1xp67`` delay cells. The scan chains are then traced from port to port
+  and written as the stitch writes them (``3_scan_chains.rpt``), for the scan
+  flush. The stage stops above the 2% share, on a new cell with an open
+  input, on a touched net without exactly one driver, and on a scan flop
+  that no chain reaches.
+- **Route.** ``flow/scripts/eco_route.tcl`` routes the touched nets alone.
+  Pin access is computed first, in a session of its own. Every other net's
+  wire is copied into special wires, which the router keeps as fixed shapes,
+  and the wire itself is detached until the route is done. A held wire that
+  comes back changed stops the stage. A violation between the change and a
+  held wire starts the route again with that held net routed too, and so
+  does a pin without an access point (``DRT-1231``), up to eight attempts.
+  Any other violation, an unrouted net or an antenna violation stops the
+  stage. The start's fill goes back wherever it does not overlap a placed
+  cell, and the gaps left by the change are filled afresh.
+- **Final stage.** ``do-6_report do-gds`` as for the base: hold is mended by
+  threshold swaps, and the database, netlist, SPEF and GDS are written.
+
+Sign-off's ``equiv`` compares the result with the resynthesized netlist of
+the patched RTL (``files.synth``), and ``[frozen]`` compares it with the
+start database, in which the swept cells fail ``placement`` and the new
+registers ``clock_tree`` unless the ECO's own configuration lists them under
+``except``.
+
+We route the held nets as fixed shapes because the router's check finds
+violations in the start's own wires. A detailed route over kept wires, as
+in the top's closure stage, took 50 minutes for its first iteration on the
+slice at four threads, reached 29 GB, and ended that iteration with 1,253
+violations all over the die. In one 20 um box, the router's check showed
+the same nine violations, each within 18 nm, in the slice's
+``5_2_route.odb``, in its ``6_final.odb`` and in the edited database.
+
+Limits
+~~~~~~
+
+The stage handles changed logic into registers, clock gate enables, RAM
+inputs and output ports, and new and removed registers. It stops on the
+following, each of which needs a step of its own:
+
+- a new or removed clock gate, or a register moved to another clock or gate,
+  since the clock tree would need new leaves;
+- a new or removed RAM or port;
+- a new synchronizer stage, which must stay a plain flop and off the chains;
+- a cell that the kit's mapping does not give (latches, negative-edge or
+  asynchronous-reset flops).
+
+A register that the patch renames is taken as removed and new. Where the
+database's structure above the parting pins differs from the patched
+netlist, the check finds the endpoint wrong and its whole cone is copied,
+and the 2% share is then the limit. Held clock wires keep their non-default
+rule only as shapes, so a new wire may pass one at the default spacing.
+
+The top (``ECO_LEVEL=rae_top``, from the closure stage's result) takes the
+same steps, with the slices and RAMs as black boxes, but has not been run.
+
+Test change
+~~~~~~~~~~~
+
+We tried the stage on the slice with a change kept outside the repository:
+the stall threshold of ``slice_credit`` lowered from four words to three,
+and a new sticky register ``drop_seen`` that ORs in each reuse drop and is
+ORed into ``stat_reuse_drop``. The comparison found two changed endpoints
+(``u_credit.in_stall`` and the port ``stat_reuse_drop``) and the new
+register. The patch rewired two pins and added 14 gates and the flop, on
+the clock leaf of its nearest register and in scan chain 0, and the edit's
+hold repair added one buffer. Synthesis had remapped the slice's top
+module, in which the change lies, and 53 endpoints that differed in
+structure were proved equal. The first route
+attempt left eight shorts between the change and six held nets, and the
+second, with those nets routed too, ended without a violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells at the start (fill aside)
+     - 85,944
+   * - added, removed, moved, resized
+     - 16, 30, 0, 0 (0.05%)
+   * - nets routed
+     - 39, of which 6 released by the first attempt
+   * - nets rerouted (``[frozen]``)
+     - 69
+   * - fill of the start put back
+     - 109,771 cells, 20 left out, 65 new
+   * - scan chain 0
+     - 4,436 flops (4,435 before)
+   * - setup at WC, hold at BC
+     - +2.4 ps, +4.4 ps (as revision A)
+   * - ``signoff --only equiv``
+     - PASS, 6 of 6 items
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (four threads)
+     - time
+     - peak memory
+   * - synthesis
+     - 146 s
+     - 0.7 GB
+   * - comparison
+     - 55 s
+     - 0.6 GB
+   * - edit
+     - 251 s
+     - 4.6 GB
+   * - route, first attempt
+     - 1,313 s
+     - 9.6 GB
+   * - route, second attempt
+     - 1,063 s (pin access 662 s, detailed route 253 s)
+     - 7.0 GB
+   * - final stage and GDS
+     - 775 s
+     - 5.6 GB
+
+The same database also passed the scan flush with the traced chains. With
+the start's synthesized netlist in place of the patched one, ``equiv``
+failed on exactly ``u_credit.in_stall`` and ``stat_reuse_drop``, and named
+``drop_seen`` as a register without a partner.
+
+Two more changes were taken through synthesis, the comparison and the patch
+alone, against the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - changed endpoints
+     - patch
+   * - admission limit (``admit_ok``) from 64 slots to 60
+     - 861
+     - 9 pins rewired, 46 new cells
+   * - ``credit_free`` made combinational, its register removed
+     - 1, and the register
+     - 1 pin rewired, no new cell
+
+A first version of the patch copied every changed cone whole, which took
+2,028 gates (2.4% of the slice) for the admission change. That is why the
+patch now repairs at the pins where the cones part.
+
 Checks
 ------
 
