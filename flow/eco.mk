@@ -16,6 +16,9 @@ ECO_RTL = $(ECO_WORK)/eco/$(ECO_VARIANT)/rtl
 ECO_START_rae_slice = $(SLICE_WORK)/results/asap7/rae_slice/base
 ECO_START_rae_top = $(TOP_WORK)/results/asap7/rae_top/$(TOP_CLOSE_VARIANT)
 ECO_START = $(ECO_START_$(ECO_LEVEL))
+# Cell edits written by hand (a Tcl file that writes 6_0_eco_patch.tsv), in
+# place of the cones copied from the patched netlist.
+ECO_SCRIPT =
 
 ECO_WORK = $(RAE_ROOT)/build/flow/$(ECO_LEVEL)
 ECO_RESULTS = $(ECO_WORK)/results/asap7/$(ECO_LEVEL)/$(ECO_VARIANT)
@@ -99,7 +102,7 @@ eco-compare: eco-synth
 # variant holds what its edit read.
 eco-edit: eco-compare
 	$(call eco_restart,$(ECO_RESULTS)/6_0_eco_edit.odb,$(ECO_RESULTS)/6_0_eco_compare.json $(ECO_START)/6_final.odb \
-	  $(ECO_SCRIPTS)/eco_edit.tcl $(addprefix $(RAE_ROOT)/scripts/,eco_patch.py eco_netlist.py))
+	  $(ECO_SCRIPTS)/eco_edit.tcl $(addprefix $(RAE_ROOT)/scripts/,eco_patch.py eco_check.py eco_netlist.py) $(ECO_SCRIPT))
 	test -f $(ECO_RESULTS)/6_0_eco_edit.odb || { \
 	  rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_access.txt $(ECO_RESULTS)/6_0_eco_release.txt && \
 	  cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb && \
@@ -107,7 +110,7 @@ eco-edit: eco-compare
 	  cp $(ECO_START)/6_final.spef $(ECO_RESULTS)/6_0_eco_in.spef && \
 	  $(call eco_timed,edit) $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_edit.tcl RUN_LOG_NAME_STEM=6_0_eco_edit \
 	    'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(ECO_FINAL_ARGS) RAE_ECO_SHARE=$(ECO_SHARE) \
-	    RAE_ECO_PREFIX=$(subst -,_,$(ECO_VARIANT)) 'RAE_ECO_SCAN_PORTS=scan_in*,scan_out*' && \
+	    RAE_ECO_PREFIX=$(subst -,_,$(ECO_VARIANT)) 'RAE_ECO_SCAN_PORTS=scan_in*,scan_out*' RAE_ECO_SCRIPT=$(ECO_SCRIPT) && \
 	  test -f $(ECO_RESULTS)/6_0_eco_edit.odb; }
 
 # INCREMENTAL ROUTE

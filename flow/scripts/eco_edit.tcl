@@ -64,11 +64,22 @@ foreach bterm [$block getBTerms] {
 close $handle
 
 # PATCH
+# Copied from the patched netlist's cones, or written by an ECO script of
+# its own where resynthesis restructures the changed module; both are
+# checked against the patched netlist endpoint by endpoint.
 set libraries [glob -directory $::env(PLATFORM_DIR)/lib/NLDM {asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*}]
-exec python3 $::env(RAE_ROOT)/scripts/eco_patch.py --top $::env(DESIGN_NAME) --liberty {*}$libraries \
-  --patched-json $results/6_0_eco_patched.json --compare $results/6_0_eco_compare.json \
-  --dump $results/6_0_eco_dump.tsv --scan-ports {*}[split $::env(RAE_ECO_SCAN_PORTS) ,] --prefix $prefix \
-  --patch $results/6_0_eco_patch.tsv --report $::env(REPORTS_DIR)/6_0_eco_patch.rpt >@ stdout 2>@ stderr
+if {[env_var_exists_and_non_empty RAE_ECO_SCRIPT]} {
+  source $::env(RAE_ECO_SCRIPT)
+  exec python3 $::env(RAE_ROOT)/scripts/eco_check.py --top $::env(DESIGN_NAME) --liberty {*}$libraries \
+    --patched-json $results/6_0_eco_patched.json --compare $results/6_0_eco_compare.json \
+    --dump $results/6_0_eco_dump.tsv --scan-ports {*}[split $::env(RAE_ECO_SCAN_PORTS) ,] \
+    --patch $results/6_0_eco_patch.tsv --report $::env(REPORTS_DIR)/6_0_eco_patch.rpt >@ stdout 2>@ stderr
+} else {
+  exec python3 $::env(RAE_ROOT)/scripts/eco_patch.py --top $::env(DESIGN_NAME) --liberty {*}$libraries \
+    --patched-json $results/6_0_eco_patched.json --compare $results/6_0_eco_compare.json \
+    --dump $results/6_0_eco_dump.tsv --scan-ports {*}[split $::env(RAE_ECO_SCAN_PORTS) ,] --prefix $prefix \
+    --patch $results/6_0_eco_patch.tsv --report $::env(REPORTS_DIR)/6_0_eco_patch.rpt >@ stdout 2>@ stderr
+}
 
 # APPLY
 # Nets whose pins change are touched and lose their wires later; a net that

@@ -249,6 +249,18 @@ foreach cell [concat [get_fanout -from $port_inputs -flat -only_cells -endpoints
                 [get_fanin -to [all_outputs] -flat -only_cells -startpoints_only]] {
   set ::rae_port_register([get_full_name $cell]) 1
 }
+# The core reset synchronizer's output register launches into every slice's
+# rst_n, whose budget in the slice's constraints counts from the mean clock
+# arrival too. top-21 left it 116.3 ps after the mean (the closure stage
+# found no register near the mean within 30 um to move it to); top-10's flat
+# timing read -102.3 ps on that path. It is held to the same window here.
+set reset_registers [get_fanin -to [get_pins u_slice*/rst_n] -flat -only_cells -startpoints_only]
+if {![llength $reset_registers]} {
+  utl::error FLW 1213 "no register drives the slices' rst_n"
+}
+foreach cell $reset_registers {
+  set ::rae_port_register([get_full_name $cell]) 1
+}
 
 proc clock_gate {net} {
   if {[info exists ::rae_gate($net)]} {
