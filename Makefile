@@ -77,7 +77,8 @@ OWN_CHECKS = scan-flush reset-four-state slvt-share ir-split flat-timing check-f
 
 .PHONY: signoff signoff-base check-final-floorplan
 
-signoff: signoff-base
+signoff:
+	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-revb || status=1; exit $$status
 
 signoff-base:
 	status=0; \
@@ -118,6 +119,59 @@ eco-tree:
 	  echo "applying $$patch"; \
 	  patch -d $(ECO_TREE) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
 	done
+
+# Revision B's layouts: ECO 1 on revision A's routed slice, then its views,
+# and ECO 2 on revision A's closed top with those views.
+SLICE_ECO = $(BUILD)/flow/rae_slice/results/asap7/rae_slice/eco1
+TOP_ECO = $(BUILD)/flow/rae_top/results/asap7/rae_top/eco2
+ECO1_SCRIPT = $(abspath eco/eco1_slice.tcl)
+ECO2_SCRIPT =
+
+.PHONY: eco-slice eco-top signoff-revb
+
+eco-slice:
+	test -d $(ECO_TREE)/rtl || { echo "no revision B tree; make eco-tree"; exit 1; }
+	$(MAKE) -f flow/flow.mk eco ECO_LEVEL=rae_slice ECO_VARIANT=eco1 ECO_RTL=$(abspath $(ECO_TREE))/rtl \
+	  ECO_SCRIPT=$(ECO1_SCRIPT)
+	$(MAKE) -f flow/flow.mk slice-views-write SLICE_VARIANT=eco1
+
+eco-top:
+	test -d $(ECO_TREE)/rtl || { echo "no revision B tree; make eco-tree"; exit 1; }
+	$(MAKE) -f flow/flow.mk eco ECO_LEVEL=rae_top ECO_VARIANT=eco2 ECO_RTL=$(abspath $(ECO_TREE))/rtl \
+	  ECO_SCRIPT=$(ECO2_SCRIPT) RAE_SLICE_VIEWS=$(abspath $(SLICE_ECO))
+
+# Revision B from revision A's build folder (make signoff-base first): the
+# two ECOs, their sign-off and the own checks that read the final databases.
+SLICE_ECO_SIGNOFF = signoff run signoff/rae_slice_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | \
+  $(call SIGNOFF_PASSED,signoff_rae_slice_eco1)
+TOP_ECO_SIGNOFF = signoff run signoff/rae_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | \
+  $(call SIGNOFF_PASSED,signoff_rae_top_eco2)
+REVB_FLAT = --top-netlist build/signoff/rae_top_eco2/layout/final.v \
+  --slice-netlist build/signoff/rae_slice_eco1/layout/final.v \
+  --top-spef 'build/signoff/rae_top_eco2/parasitics/{corner}.spef' \
+  --slice-spef 'build/signoff/rae_slice_eco1/parasitics/{corner}.spef' --out build/stachk/flat_revb
+
+signoff-revb:
+	status=0; \
+	for file in $(SLICE_SIGNED)/6_final.odb $(TOP_SIGNED)/6_final.odb; do \
+	  test -f $$file || { echo "no revision A database $$file; make signoff-base first"; exit 1; }; \
+	done; \
+	$(STAGE) eco-tree -- $(MAKE) eco-tree || status=1; \
+	$(STAGE) eco-slice -- $(MAKE) eco-slice || status=1; \
+	$(STAGE) eco-slice-signoff --inputs $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.gds $(SLICE_ECO)/rae_slice_WC.lib -- \
+	  bash -o pipefail -c "$(SLICE_ECO_SIGNOFF)" || status=1; \
+	$(STAGE) eco-top -- $(MAKE) eco-top || status=1; \
+	$(STAGE) eco-top-signoff --inputs $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(SLICE_ECO)/6_final.odb -- \
+	  bash -o pipefail -c "$(TOP_ECO_SIGNOFF)" || status=1; \
+	$(STAGE) eco-scan-flush --inputs $(TOP_ECO)/6_final.odb $(SLICE_ECO)/6_final.odb -- \
+	  $(MAKE) scan-flush SLICE_SCAN_NETLIST=$(SLICE_ECO)/6_final.odb TOP_SCAN_NETLIST=$(TOP_ECO)/6_final.odb \
+	    SLICE_SCAN_REPORT=build/flow/rae_slice/reports/asap7/rae_slice/eco1/3_scan_chains.rpt \
+	    TOP_SCAN_REPORT=build/flow/rae_top/reports/asap7/rae_top/eco2/3_scan_chains.rpt || status=1; \
+	$(STAGE) eco-slvt-share --inputs $(TOP_ECO)/6_final.odb $(SLICE_ECO)/6_final.odb -- \
+	  $(MAKE) slvt-share SLVT_SLICE_DB=$(SLICE_ECO)/6_final.odb SLVT_TOP_DB=$(TOP_ECO)/6_final.odb || status=1; \
+	$(STAGE) eco-flat-timing --inputs $(TOP_ECO)/6_final.odb $(SLICE_ECO)/6_final.odb -- \
+	  $(MAKE) flat-timing "FLAT_OPTIONS=$(REVB_FLAT)" || status=1; \
+	exit $$status
 
 test:
 	bash .ci/run

@@ -578,7 +578,38 @@ and the 2% share is then the limit. Held clock wires keep their non-default
 rule only as shapes, so a new wire may pass one at the default spacing.
 
 The top (``ECO_LEVEL=rae_top``, from the closure stage's result) takes the
-same steps, with the slices and RAMs as black boxes, but has not been run.
+same steps, with the slices and RAMs as black boxes.
+
+Hand-written edits
+~~~~~~~~~~~~~~~~~~
+
+ECO 1 defeats the generated patch. Resynthesis restructures all of
+``slice_lines``, and ``alloc_valid`` feeds the lookup correction of every
+queue entry, so the comparison finds 861 changed endpoints. On slice-9 the
+patch rewired 114 pins, copied 3,628 cells over four rounds of its check,
+and still left 217 endpoints that differ from the patched netlist, so the
+edit stopped.
+
+An ECO can therefore bring its own cell edits instead: a Tcl file
+(``ECO_SCRIPT``) that the edit session sources in place of the patch, and
+that writes the same list of new nets, new cells, connections and removed
+cells. ``scripts/eco_check.py`` then runs the patch's own check on it: the
+patched database is evaluated, and every endpoint must match the patched
+netlist by structure or by proof. Everything after the patch (sweep,
+legalization, repair on the new nets, scan trace, route, final stage) is
+the same.
+
+``eco/eco1_slice.tcl`` makes ECO 1 at the two outputs of ``slice_lines``
+that the change alters. ``general_ok`` is built from ``stat_rob_used`` ahead
+of its output buffers (an ``AND4`` and a ``NOR2``). The inverter that drives
+``alloc_valid`` and the ``AO21`` that drives ``admit`` become ``NOR2``
+stages whose second input holds the slot back, so neither path gains a
+stage. The first version of the file missed two places where synthesis
+reads ``alloc_valid`` inside ``slice_lines``: the inverter's own input,
+buffered to 14 loads, and a second copy of the logic (``u_lines/_12338_``).
+The check failed it on 175 endpoints (``line_pointer_array``,
+``line_valid``, ``line_total``). With both mended, 13 cells are added and
+2 removed, and every endpoint passes.
 
 Test change
 ~~~~~~~~~~~

@@ -16,4 +16,4 @@ ir-split:
 # FLAT TIMING
 # Each corner and mode is a session of its own, FLAT_JOBS at once with one thread each.
 flat-timing:
-	python3 $(STATIC_SCRIPTS)/flat_timing.py --jobs $(FLAT_JOBS) --corners $(FLAT_CORNERS)
+	python3 $(STATIC_SCRIPTS)/flat_timing.py --jobs $(FLAT_JOBS) --corners $(FLAT_CORNERS) $(FLAT_OPTIONS)
