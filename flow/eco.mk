@@ -40,6 +40,11 @@ ECO_MACRO_LIBS_rae_slice = $(ECO_LIB_DIR)/fakeram7_64x256.lib
 ECO_MACRO_LIBS_rae_top = $(ECO_LIB_DIR)/fakeregfile_128x64.lib $(ECO_LIB_DIR)/fakeram_256x64.lib \
   $(RAE_SLICE_VIEWS)/rae_slice_WC.lib
 ECO_FINAL_ARGS = $(SLICE_VT) 'CORNERS=WC TC BC'
+# The top's port registers sit on clock leaves delayed or tapped early for
+# the port budgets (top_post_grt.tcl, top_close.tcl); a new register takes
+# its leaf from another register.
+ECO_PATCH_ARGS_rae_slice =
+ECO_PATCH_ARGS_rae_top = --tuned-port-clocks
 
 # The kit's cell functions, read by the comparison and the patch.
 ECO_LIBERTY = $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)
@@ -110,7 +115,8 @@ eco-edit: eco-compare
 	  cp $(ECO_START)/6_final.spef $(ECO_RESULTS)/6_0_eco_in.spef && \
 	  $(call eco_timed,edit) $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_edit.tcl RUN_LOG_NAME_STEM=6_0_eco_edit \
 	    'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(ECO_FINAL_ARGS) RAE_ECO_SHARE=$(ECO_SHARE) \
-	    RAE_ECO_PREFIX=$(subst -,_,$(ECO_VARIANT)) 'RAE_ECO_SCAN_PORTS=scan_in*,scan_out*' RAE_ECO_SCRIPT=$(ECO_SCRIPT) && \
+	    RAE_ECO_PREFIX=$(subst -,_,$(ECO_VARIANT)) 'RAE_ECO_SCAN_PORTS=scan_in*,scan_out*' RAE_ECO_SCRIPT=$(ECO_SCRIPT) \
+	    'RAE_ECO_PATCH_ARGS=$(ECO_PATCH_ARGS_$(ECO_LEVEL))' && \
 	  test -f $(ECO_RESULTS)/6_0_eco_edit.odb; }
 
 # INCREMENTAL ROUTE

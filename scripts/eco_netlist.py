@@ -266,6 +266,8 @@ class Netlist:
         self.cells = {}
         self.ports = {}
         self.port_locations = {}
+        self.blocks = []
+        self.core = None
         self.names = {}
         self.driver = {}
         self.loads = defaultdict(list)
@@ -406,7 +408,8 @@ def load_json(path, top, library):
 
 def load_dump(path, library):
     """The database as the edit session dumps it: C (instance), T (pin) and
-    B (port) lines, tab-separated."""
+    B (port) lines, M (macro with its halo) and A (core area) boxes,
+    tab-separated."""
     netlist = Netlist(library)
     cells = {}
     with open(path) as handle:
@@ -431,6 +434,10 @@ def load_dump(path, library):
                 netlist.port_locations[name] = (int(x), int(y))
                 if net:
                     netlist.names[net] = net
+            elif fields[0] == "M":
+                netlist.blocks.append(tuple(int(value) for value in fields[2:6]))
+            elif fields[0] == "A":
+                netlist.core = tuple(int(value) for value in fields[1:5])
             else:
                 fail(f"unread dump line {line.strip()!r}")
     for cell in cells.values():
@@ -766,6 +773,69 @@ def clock_source(netlist, net):
             return None
         net = cell.inputs.get(function.inputs[0])
     return None
+
+
+def clock_port(netlist, net):
+    """The input port that a clock pin's net comes from, through buffers,
+    inverters and clock gates."""
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return None
+        if driver[0] == "":
+            return driver[1]
+        cell = netlist.cells[driver[0]]
+        if cell.kind == "clock_gate":
+            net = cell.inputs.get("CLK")
+            continue
+        if cell.kind != "logic":
+            return None
+        function = netlist.library.function(cell.master, driver[1])
+        if not (function.identity or function.inversion):
+            return None
+        net = cell.inputs.get(function.inputs[0])
+    return None
+
+
+def port_registers(netlist):
+    """Registers that an input port reaches through logic alone, at D or SI,
+    and registers that reach an output port so; clock ports aside."""
+    clock_ports = {clock_port(netlist, cell.inputs.get("CLK"))
+                   for cell in netlist.cells.values() if cell.kind == "flop"}
+    found = set()
+    stack = [net for name, (direction, net) in netlist.ports.items()
+             if direction == "input" and net is not None and name not in clock_ports]
+    seen = set(stack)
+    while stack:
+        net = stack.pop()
+        for name, pin in netlist.loads.get(net, ()):
+            cell = netlist.cells.get(name)
+            if cell is None:
+                continue
+            if cell.kind == "flop" and pin in ("D", "SI"):
+                found.add(name)
+            elif cell.kind == "logic":
+                for output in cell.outputs.values():
+                    if output is not None and output not in seen:
+                        seen.add(output)
+                        stack.append(output)
+    stack = [net for direction, net in netlist.ports.values() if direction == "output" and net is not None]
+    seen = set(stack)
+    while stack:
+        driver = netlist.driver.get(stack.pop())
+        if driver is None or not driver[0]:
+            continue
+        cell = netlist.cells[driver[0]]
+        if cell.kind == "flop":
+            found.add(cell.name)
+        elif cell.kind == "logic":
+            for net in cell.inputs.values():
+                if net is not None and net not in seen:
+                    seen.add(net)
+                    stack.append(net)
+    return found
 
 
 def compare_points(first, second, pairs):

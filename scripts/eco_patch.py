@@ -40,6 +40,8 @@ class Patch:
         self.mapping = {}
         self.rewires = {}
         self.descended = set()
+        self.waiting = []
+        self.proofs = {}
         self.counts = Counter()
         self.ties = {}
         self.serial = 0
@@ -100,11 +102,16 @@ class Patch:
     def rectify(self, patched_net, database_net, pin):
         """Walks down a changed cone of the patched netlist and the database
         side by side, through gates of the same function, and marks the
-        database pins where the two first differ."""
+        database pins where the two first differ. Nets that the random
+        patterns cannot tell apart wait for a proof (settle)."""
         if database_net is not None and self.patched_eval.hash[patched_net] == self.database_eval.hash[database_net]:
             return
         if database_net is not None and self.patched_eval.key(patched_net) == self.database_eval.key(database_net):
+            self.waiting.append((patched_net, database_net, pin))
             return
+        self.descend(patched_net, database_net, pin)
+
+    def descend(self, patched_net, database_net, pin):
         patched_gate = self.logic_driver(self.patched, patched_net)
         database_gate = self.logic_driver(self.database, database_net)
         if patched_gate and database_gate and patched_gate[2].key == database_gate[2].key:
@@ -122,6 +129,22 @@ class Patch:
         if pin in self.rewires and self.rewires[pin] != patched_net:
             self.counts["conflicting rewires"] += 1
         self.rewires[pin] = patched_net
+
+    def settle(self):
+        """Proves the waiting pairs in batches. A pair that ABC does not prove
+        equal differs under some rare condition (an address decode, as a
+        rule), so the walk goes on below it."""
+        while self.waiting:
+            waiting, self.waiting = self.waiting, []
+            open_pairs = list(dict.fromkeys((p, d) for p, d, _ in waiting if (p, d) not in self.proofs))
+            for pair, verdict in zip(open_pairs, eco.prove_many(self.patched_eval, self.database_eval, open_pairs)):
+                self.proofs[pair] = bool(verdict)
+            for patched_net, database_net, pin in waiting:
+                if self.proofs[(patched_net, database_net)]:
+                    self.counts["proved equal in the walk"] += 1
+                else:
+                    self.counts["parted below equal signatures"] += 1
+                    self.descend(patched_net, database_net, pin)
 
     def logic_driver(self, netlist, net):
         """The first driver of a net that is not a buffer."""
@@ -399,9 +422,28 @@ def cone_anchor(patch, net):
     return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 
 
+def clear_of_blocks(point, blocks, core):
+    """The point, or where it is over a macro or its halo, the nearest point
+    in line with it that is clear of every macro and inside the core."""
+    def covered(x, y):
+        return any(b[0] < x < b[2] and b[1] < y < b[3] for b in blocks)
+
+    x, y = point
+    if not covered(x, y):
+        return point
+    candidates = []
+    for left, bottom, right, top in blocks:
+        candidates += [(left - 1, y), (right + 1, y), (x, bottom - 1), (x, top + 1)]
+    clear = [c for c in candidates if not covered(*c)
+             and (core is None or (core[0] <= c[0] <= core[2] and core[1] <= c[1] <= core[3]))]
+    return min(clear, key=lambda c: distance(c, point)) if clear else point
+
+
 def place(patch):
     """Each new cell goes to the mean of the pins that it connects to, in a
-    few rounds, starting from the pin or endpoint that it serves."""
+    few rounds, starting from the pin or endpoint that it serves. A mean over
+    a macro (a slice at the top, as a rule) is moved to the macro's nearest
+    free edge, since the legalizer would otherwise carry the cell away."""
     database = patch.database
     pins_of = defaultdict(list)
     for name, cell in patch.cells.items():
@@ -419,8 +461,9 @@ def place(patch):
     xs = [c.x for c in database.cells.values()]
     ys = [c.y for c in database.cells.values()]
     centre = ((min(xs) + max(xs)) // 2, (min(ys) + max(ys)) // 2)
+    blocks, core = database.blocks, database.core
     for cell in patch.cells.values():
-        cell["x"], cell["y"] = cell["anchor"] or centre
+        cell["x"], cell["y"] = clear_of_blocks(cell["anchor"] or centre, blocks, core)
     for _ in range(30):
         moved = {}
         for name, cell in patch.cells.items():
@@ -433,8 +476,8 @@ def place(patch):
             if points:
                 moved[name] = (int(sum(p[0] for p in points) / len(points)),
                                int(sum(p[1] for p in points) / len(points)))
-        for name, (x, y) in moved.items():
-            patch.cells[name]["x"], patch.cells[name]["y"] = x, y
+        for name, point in moved.items():
+            patch.cells[name]["x"], patch.cells[name]["y"] = clear_of_blocks(point, blocks, core)
 
 
 # SCAN CHAINS
@@ -508,6 +551,8 @@ def main():
     parser.add_argument("--dump", required=True)
     parser.add_argument("--scan-ports", nargs="*", default=[])
     parser.add_argument("--prefix", required=True)
+    parser.add_argument("--tuned-port-clocks", action="store_true",
+                        help="port registers have clock leaves of their own, which new registers keep off")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
@@ -579,6 +624,7 @@ def main():
         else:
             roots[key] = pin
             patch.rectify(patched_points[key], net, pin)
+    patch.settle()
     for pin, net in sorted(patch.rewires.items()):
         patch.connect(pin[0], pin[1], patch.resolve(net, patch.cell_location(pin[0])))
     for key, name in new_cells.items():
@@ -619,11 +665,23 @@ def main():
 
     # CLOCK AND SCAN OF NEW REGISTERS
     # Each takes the clock net of the nearest register on the same clock and
-    # gate, and goes into the chain after the nearest scan flop.
+    # gate. Where port registers have leaves of their own, tuned early or
+    # late for the port budgets, they are left out of that choice.
+    # The chain predecessor is the nearest scan flop on that same leaf, so
+    # that the held net into the new SI launches on the new flop's own clock
+    # (top leaves differ by up to 100 ps at BC); failing one, the nearest
+    # scan flop of the same clock port.
+    apart = eco.port_registers(database) if options.tuned_port_clocks else set()
     sources = defaultdict(list)
     for key, net in database_clocks.items():
-        if key[0] == "register" and key[1] not in removed:
+        if key[0] == "register" and key[1] not in removed and database.registers[key[1]] not in apart:
             sources[eco.clock_source(database, net)].append(database.cells[database.registers[key[1]]])
+    on_leaf = defaultdict(list)
+    on_port = defaultdict(list)
+    for flop in chains.successor:
+        clock = database.cells[flop].inputs.get("CLK")
+        on_leaf[clock].append(database.cells[flop])
+        on_port[eco.clock_port(database, clock)].append(database.cells[flop])
     for key, name in new_cells.items():
         cell = patch.cells[name]
         here = (cell["x"], cell["y"])
@@ -631,12 +689,17 @@ def main():
         if not sources.get(source):
             eco.fail(f"no register of the database is clocked from {'/'.join(map(str, source))}")
         nearest = min(sources[source], key=lambda c: distance((c.x, c.y), here))
-        patch.connect(name, "CLK", nearest.inputs["CLK"])
-        scan = min((database.cells[flop] for flop in chains.successor if flop in database.cells),
-                   key=lambda c: distance((c.x, c.y), here))
+        clock = nearest.inputs["CLK"]
+        patch.connect(name, "CLK", clock)
+        candidates = on_leaf.get(clock) or on_port.get(eco.clock_port(database, clock))
+        if not candidates:
+            eco.fail(f"no scan chain of clock port {eco.clock_port(database, clock)} for {name}")
+        scan = min(candidates, key=lambda c: distance((c.x, c.y), here))
         patch.connect(name, "SE", scan.inputs["SE"])
         chains.insert(patch, scan.name, name, cell["pins"]["QN"])
         patch.counts["scan insertions"] += 1
+        patch.counts["scan insertions on the clock leaf"] += scan.inputs.get("CLK") == clock
+    patch.counts["port registers kept off"] = len(apart)
 
     patch.counts["endpoints copied whole"] = copied_endpoints
     patch.counts["proofs of the check"] = checked
@@ -672,7 +735,11 @@ def write(patch, options, agreement, compare, seconds):
         handle.write(f"nets reused           {counts['reused']}\n")
         handle.write(f"swept nets            {counts['swept']} of the patched netlist proved equal to database nets\n")
         handle.write(f"proofs of the check   {counts['proofs of the check']}\n")
-        handle.write(f"scan insertions       {counts['scan insertions']}\n")
+        handle.write(f"walk                  {counts['proved equal in the walk']} pins proved equal, "
+                     f"{counts['parted below equal signatures']} parted below equal signatures\n")
+        handle.write(f"scan insertions       {counts['scan insertions']}, "
+                     f"{counts['scan insertions on the clock leaf']} after a flop of the same clock leaf\n")
+        handle.write(f"port registers        {counts['port registers kept off']} kept off as clock donors\n")
         handle.write(f"new nets              {len(patch.nets)}\n")
         handle.write(f"pins reconnected      {len(patch.connections)}\n")
         for master, count in sorted(masters.items()):

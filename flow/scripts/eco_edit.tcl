@@ -61,6 +61,21 @@ foreach bterm [$block getBTerms] {
   puts $handle [join [list B [$bterm getName] [$bterm getIoType] [expr {$net eq "NULL" ? "" : [$net getName]}] \
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] "\t"]
 }
+set halo_x 0
+set halo_y 0
+if {[env_var_exists_and_non_empty MACRO_ROWS_HALO_X]} {
+  set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
+  set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $handle [join [list M [$inst getName] [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]] "\t"]
+  }
+}
+set core [$block getCoreArea]
+puts $handle [join [list A [$core xMin] [$core yMin] [$core xMax] [$core yMax]] "\t"]
 close $handle
 
 # PATCH
@@ -68,6 +83,10 @@ close $handle
 # its own where resynthesis restructures the changed module; both are
 # checked against the patched netlist endpoint by endpoint.
 set libraries [glob -directory $::env(PLATFORM_DIR)/lib/NLDM {asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*}]
+set options {}
+if {[env_var_exists_and_non_empty RAE_ECO_PATCH_ARGS]} {
+  set options $::env(RAE_ECO_PATCH_ARGS)
+}
 if {[env_var_exists_and_non_empty RAE_ECO_SCRIPT]} {
   source $::env(RAE_ECO_SCRIPT)
   exec python3 $::env(RAE_ROOT)/scripts/eco_check.py --top $::env(DESIGN_NAME) --liberty {*}$libraries \
@@ -78,7 +97,7 @@ if {[env_var_exists_and_non_empty RAE_ECO_SCRIPT]} {
   exec python3 $::env(RAE_ROOT)/scripts/eco_patch.py --top $::env(DESIGN_NAME) --liberty {*}$libraries \
     --patched-json $results/6_0_eco_patched.json --compare $results/6_0_eco_compare.json \
     --dump $results/6_0_eco_dump.tsv --scan-ports {*}[split $::env(RAE_ECO_SCAN_PORTS) ,] --prefix $prefix \
-    --patch $results/6_0_eco_patch.tsv --report $::env(REPORTS_DIR)/6_0_eco_patch.rpt >@ stdout 2>@ stderr
+    {*}$options --patch $results/6_0_eco_patch.tsv --report $::env(REPORTS_DIR)/6_0_eco_patch.rpt >@ stdout 2>@ stderr
 }
 
 # APPLY
@@ -87,6 +106,7 @@ if {[env_var_exists_and_non_empty RAE_ECO_SCRIPT]} {
 set touched {}
 set seeds {}
 set new_cells {}
+set new_registers {}
 set handle [open $results/6_0_eco_patch.tsv]
 while {[gets $handle line] >= 0} {
   set fields [split $line "\t"]
@@ -111,6 +131,9 @@ while {[gets $handle line] >= 0} {
       $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $inst setPlacementStatus PLACED
       dict set new_cells $name 1
+      if {[string match SDF* $master_name]} {
+        lappend new_registers $name
+      }
     }
     C {
       lassign $fields - name pin net_name
@@ -289,7 +312,8 @@ check_placement -verbose
 # TIMING OF THE NEW LOGIC
 # New nets get placement estimates and every other net the start's extracted
 # parasitics. Paths through the new cells that miss setup or hold are
-# repaired on the new nets alone, every other net being held.
+# repaired on the new nets alone, every other net being held. The scan input
+# of a new register sits on a held net, so it is named apart.
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -302,12 +326,15 @@ proc eco_worst {kind pins} {
   set path [lindex [find_timing_paths -path_delay $kind -through $pins -sort_by_slack] 0]
   return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
 }
-set new_pins [get_pins -quiet -of_objects [get_nets -quiet ${prefix}_net*]]
+proc eco_new_pins {prefix registers} {
+  set pins [get_pins -quiet -of_objects [get_nets -quiet ${prefix}_net*]]
+  foreach name $registers {
+    lappend pins {*}[get_pins -quiet $name/SI]
+  }
+  return $pins
+}
+set new_pins [eco_new_pins $prefix $new_registers]
 if {[llength $new_pins]} {
-  set setup [eco_worst max $new_pins]
-  set hold [eco_worst min $new_pins]
-  utl::info FLW 1111 [format "through the new cells: setup %.1f ps, hold %.1f ps" $setup $hold]
-
   set held {}
   foreach net [$block getNets] {
     set name [$net getName]
@@ -316,7 +343,14 @@ if {[llength $new_pins]} {
       lappend held $net
     }
   }
+
+  # read_spef drops the estimates of nets that it does not name, so the new
+  # nets carry no wire until repair_design estimates them again; the paths
+  # are timed after it.
   repair_design -verbose
+  set setup [eco_worst max $new_pins]
+  set hold [eco_worst min $new_pins]
+  utl::info FLW 1111 [format "through the new cells: setup %.1f ps, hold %.1f ps" $setup $hold]
   if {$setup < 0} {
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal -verbose
   }
@@ -358,7 +392,7 @@ if {[llength $new_pins]} {
   eco_legalise $block $new_cells
   check_placement -verbose
   source $::env(RAE_SCRIPTS)/supply_connect.tcl
-  set new_pins [get_pins -quiet -of_objects [get_nets -quiet ${prefix}_net*]]
+  set new_pins [eco_new_pins $prefix $new_registers]
   utl::info FLW 1112 [format "after the repair, through the new cells: setup %.1f ps, hold %.1f ps" \
     [eco_worst max $new_pins] [eco_worst min $new_pins]]
 }
@@ -410,7 +444,45 @@ if {$share > $::env(RAE_ECO_SHARE)} {
 
 # SCAN CHAINS
 # Traced from each scan input through flops and buffers to its scan output,
-# and written as the stitch writes them, for the scan flush.
+# and written as the stitch writes them, for the scan flush. Every flop on a
+# chain must be clocked from the chain's own port (clk or apb_pclk at the
+# top).
+proc eco_clock_port {net} {
+  set seen {}
+  while {$net ne "NULL" && [$net getName] ni $seen} {
+    lappend seen [$net getName]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set clock [$driver findITerm CLK]
+    if {$clock ne "NULL"} {
+      set net [$clock getNet]
+      continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
 proc eco_next {net} {
   set stack [list $net]
   set found {}
@@ -443,6 +515,7 @@ proc eco_next {net} {
 }
 set report [open $::env(REPORTS_DIR)/3_scan_chains.rpt w]
 set stitched 0
+set leaf_ports {}
 foreach entry $::env(RAE_SCAN_CHAINS) {
   lassign [split $entry :] clock index
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -458,6 +531,14 @@ foreach entry $::env(RAE_SCAN_CHAINS) {
         utl::error FLW 1116 "chain $index ends at $object"
       }
       break
+    }
+    set leaf [[$object findITerm CLK] getNet]
+    if {![dict exists $leaf_ports $leaf]} {
+      dict set leaf_ports $leaf [eco_clock_port $leaf]
+    }
+    set port [dict get $leaf_ports $leaf]
+    if {$port ne $clock} {
+      utl::error FLW 1122 "chain $index of $clock holds [$object getName], clocked from '$port'"
     }
     lappend flops [string map {\\ {}} [$object getName]]
     set net [[$object findITerm QN] getNet]
