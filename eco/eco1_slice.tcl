@@ -65,7 +65,13 @@ set origin {}
 for {set bit 0} {$bit < 7} {incr bit} {
   lappend origin [[eco1_net "look_origin\\\[$bit\\\]"] getName]
 }
-set admit_ready [[eco1_net admit_ready] getName]
+set ready_driver [eco1_driver [eco1_net admit_ready]]
+if {![string match OAI21x* [[$ready_driver getMaster] getName]]} {
+  utl::error FLW 1308 "ECO 1: admit_ready is driven by [[$ready_driver getMaster] getName], not an OAI21"
+}
+set ready_a1 [eco1_pin_net $ready_driver A1]
+set ready_a2 [eco1_pin_net $ready_driver A2]
+set ready_b [eco1_pin_net $ready_driver B]
 set alloc_copy [eco1_net u_lines/_12338_]
 
 set alloc_driver [eco1_driver [eco1_net alloc_valid]]
@@ -83,8 +89,8 @@ set admit_b [eco1_pin_net $admit_driver B]
 
 # EDITS
 set patch [open $results/6_0_eco_patch.tsv w]
-foreach net {top_used general_ok low_origin high_origin origin_zero hold_alloc keep_alloc alloc_n alloc_copy
-              hold_admit admit_n} {
+foreach net {top_used general_ok general_n low_origin high_origin origin_zero hold_alloc keep_alloc alloc_n
+              alloc_copy hold_admit admit_n} {
   puts $patch "N\t${prefix}_net_$net"
 }
 proc eco1_cell {patch name master pins location} {
@@ -132,9 +138,13 @@ foreach iterm $copy_loads {
   puts $patch [join [list C [[$iterm getInst] getName] [[$iterm getMTerm] getName] ${prefix}_net_alloc_copy] "\t"]
 }
 
+# admit_ready comes late and drives eight loads, so the hold term is taken
+# from its OAI21's inputs: ~(general_ok | admit_ready) = general_n & (A1 | A2) & B.
 set here [eco1_centre [list $admit_a1 $admit_b]]
-eco1_cell $patch hold_admit NOR2x1_ASAP7_75t_L [list A ${prefix}_net_general_ok B $admit_ready \
-  Y ${prefix}_net_hold_admit] $here
+eco1_cell $patch general_n OR2x2_ASAP7_75t_L [list A [lindex $used 6] B ${prefix}_net_top_used \
+  Y ${prefix}_net_general_n] $here
+eco1_cell $patch hold_admit OA211x2_ASAP7_75t_L [list A1 $ready_a1 A2 $ready_a2 B $ready_b \
+  C ${prefix}_net_general_n Y ${prefix}_net_hold_admit] $here
 eco1_cell $patch admit_n AOI21x1_ASAP7_75t_L [list A1 $admit_a1 A2 $admit_a2 B $admit_b \
   Y ${prefix}_net_admit_n] $here
 eco1_cell $patch admit NOR2x2_ASAP7_75t_L [list A ${prefix}_net_admit_n B ${prefix}_net_hold_admit \

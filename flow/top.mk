@@ -1,6 +1,6 @@
 .PHONY: check-top-floorplan top-bumps top-synth top-floorplan top-global-place top-place top-timing check-top-place clean-top
 .PHONY: top-grid-drop top-cts top-grt top-route top-final top-gds top-slice-latency top-clean-route
-.PHONY: top-close
+.PHONY: top-close top-close-pass
 
 # TOP
 # ORFS reruns a stage only when its database inputs change. A stage whose own
@@ -95,7 +95,14 @@ top-gds: top-final
 # needed; the boundary's hold 12 ps, the plan's 6 ps at the slice's ports
 # plus the 5 ps by which the views read boundary hold better than flat
 # timing (top-20).
-TOP_CLOSE_VARIANT = close
+# The stage runs twice. Its repairs are judged on placement estimates for
+# the nets that they create, and on top-21 those nets, rerouted over every
+# kept wire in the crowded centre gap, came out at up to 0.5 fF/um, twice
+# the estimate: setup fell from -6.0 ps after the edits to -84.7 ps after the
+# final stage. The second pass (close2) starts from the first one's routed,
+# extracted and finished result.
+TOP_CLOSE_VARIANT = close2
+TOP_CLOSE_FROM = $(TOP_RESULTS)
 TOP_CLOSE_RESULTS = $(TOP_WORK)/results/asap7/rae_top/$(TOP_CLOSE_VARIANT)
 TOP_CLOSE_LOGS = $(TOP_WORK)/logs/asap7/rae_top/$(TOP_CLOSE_VARIANT)
 TOP_CLOSE_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOSE_VARIANT)
@@ -104,13 +111,18 @@ TOP_CLOSE_MARGINS = RAE_CLOSE_SETUP_MARGIN=25 RAE_CLOSE_HOLD_MARGIN=5 RAE_CLOSE_
 # The slice's views that the top reads (flow/rae_top/config.mk).
 RAE_SLICE_VIEWS ?= $(SLICE_WORK)/results/asap7/rae_slice/base
 top-close: top-final
-	$(call rae_restart,$(TOP_CLOSE_RESULTS)/6_0_close_edit.odb,$(addprefix $(TOP_SCRIPTS)/,top_close.tcl top_extract.tcl long_wires.tcl) $(TOP_RESULTS)/6_1_fill.odb $(RAE_SLICE_VIEWS)/rae_slice_WC.lib)
+	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-close-pass TOP_CLOSE_VARIANT=close TOP_CLOSE_FROM=$(TOP_RESULTS)
+	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-close-pass TOP_CLOSE_VARIANT=close2 \
+	  TOP_CLOSE_FROM=$(TOP_WORK)/results/asap7/rae_top/close
+
+top-close-pass:
+	$(call rae_restart,$(TOP_CLOSE_RESULTS)/6_0_close_edit.odb,$(addprefix $(TOP_SCRIPTS)/,top_close.tcl top_extract.tcl long_wires.tcl) $(TOP_CLOSE_FROM)/6_1_fill.odb $(wildcard $(TOP_CLOSE_FROM)/6_0_vt_swaps.txt $(TOP_CLOSE_FROM)/6_0_setup_swaps.txt) $(RAE_SLICE_VIEWS)/rae_slice_WC.lib)
 	if [ ! -f $(TOP_CLOSE_RESULTS)/6_0_close_edit.odb ]; then \
 	  rm -f $(TOP_CLOSE_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_0_close_access.txt && \
-	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_0_close_in.odb && \
-	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_CLOSE_RESULTS)/6_0_close_in.sdc && \
-	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_CLOSE_RESULTS)/ && \
-	  cat /dev/null $(wildcard $(TOP_RESULTS)/6_0_vt_swaps.txt $(TOP_RESULTS)/6_0_setup_swaps.txt) \
+	  cp $(TOP_CLOSE_FROM)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_0_close_in.odb && \
+	  cp $(TOP_CLOSE_FROM)/6_1_fill.sdc $(TOP_CLOSE_RESULTS)/6_0_close_in.sdc && \
+	  cp $(TOP_CLOSE_FROM)/1_2_yosys.v $(TOP_CLOSE_FROM)/1_2_yosys.sdc $(TOP_CLOSE_RESULTS)/ && \
+	  cat /dev/null $(wildcard $(TOP_CLOSE_FROM)/6_0_vt_swaps.txt $(TOP_CLOSE_FROM)/6_0_setup_swaps.txt) \
 	    > $(TOP_CLOSE_RESULTS)/6_0_close_in_swaps.txt && \
 	  $(TOP_CLOSE_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_close.tcl RUN_LOG_NAME_STEM=6_0_close \
 	    'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS) $(TOP_CLOSE_MARGINS) || exit 1; \

@@ -529,7 +529,8 @@ set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      && [regsub {_ASAP7_75t_(L|SL|R)$} [dict get $masters $name] {}]
+         eq [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {}]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -542,14 +543,17 @@ check_placement -verbose
 
 # TOUCHED NETS
 # The wires of every net on a new, resized or moved cell are taken off; the
-# route session reads their names too.
+# route session reads their names too. A threshold swap in place keeps them,
+# since the kit's three threshold libraries share every cell's outline and
+# pin shapes.
 set touched {}
 set new_cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     incr new_cells
-  } elseif {[dict get $masters $name] eq [[$inst getMaster] getName]
+  } elseif {[regsub {_ASAP7_75t_(L|SL|R)$} [dict get $masters $name] {}]
+              eq [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {}]
             && [dict get $locations $name] eq [$inst getLocation]} {
     continue
   }
