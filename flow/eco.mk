@@ -40,6 +40,8 @@ ECO_MACRO_LIBS_rae_slice = $(ECO_LIB_DIR)/fakeram7_64x256.lib
 ECO_MACRO_LIBS_rae_top = $(ECO_LIB_DIR)/fakeregfile_128x64.lib $(ECO_LIB_DIR)/fakeram_256x64.lib \
   $(RAE_SLICE_VIEWS)/rae_slice_WC.lib
 ECO_FINAL_ARGS = $(SLICE_VT) 'CORNERS=WC TC BC'
+ECO_FINAL_ARGS_rae_slice = PRE_FINAL_REPORT_TCL=$(ECO_SCRIPTS)/eco_pre_final.tcl
+ECO_FINAL_ARGS_rae_top =
 # The top's port registers sit on clock leaves delayed or tapped early for
 # the port budgets (top_post_grt.tcl, top_close.tcl); a new register takes
 # its leaf from another register.
@@ -152,9 +154,10 @@ eco-route: eco-edit
 
 # FINAL STAGE
 eco-final: eco-route
-	$(call eco_restart,$(ECO_RESULTS)/6_final.gds,$(ECO_RESULTS)/6_1_fill.odb)
+	$(call eco_restart,$(ECO_RESULTS)/6_final.gds,$(ECO_RESULTS)/6_1_fill.odb $(ECO_SCRIPTS)/eco_pre_final.tcl)
 	test -f $(ECO_RESULTS)/6_final.gds || \
-	  $(call eco_timed,final) $(ECO_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(ECO_FINAL_ARGS)
+	  $(call eco_timed,final) $(ECO_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(ECO_FINAL_ARGS) \
+	    $(ECO_FINAL_ARGS_$(ECO_LEVEL))
 	test -f $(ECO_RESULTS)/6_final.odb && test -f $(ECO_RESULTS)/6_final.gds
 
 eco: eco-final

@@ -127,9 +127,62 @@ library; the stage now reads it first. The second start (commit f236a78) made th
   at WC, hold +13.6 / +9.7 / +5.0 ps at WC / TC / BC, 1 pin over its slew
   limit; 953 new cells, 2,363 nets touched, 1,410 of them unwired.
 
-Setup stayed 6 ps short of 0 after the repair. The detailed route over the
-kept wires, the final stage on its result and the sign-off were running or
-not started when this record was written.
+Setup stayed 6 ps short of 0 after the repair.
+
+The detailed route over the kept wires (1,410 touched nets and 409
+scan-enable nets unwired) was stopped once by the session's end and
+resumed from the edited database. Its next attempt stopped in the third
+pass, after 41 minutes, on ``DRT-1231`` at three scan-input pins
+(``u_seq_check/t2_data[78]``, two merge-buffer registers), whose nets were
+then unwired too. The attempt after it routed clean in 34 minutes (25,890
+violations after the first pass, then 1,576, 874, 32, 4, 4, 0).
+
+The final stage on that route:
+
+- clock-pin slew at TC: worst 63.9 ps, 9 pins over 55 ps after 6 clock
+  cells were sped up;
+- hold: 127 endpoints under the 5 ps margin (worst -17.1 ps), 130 threshold
+  swaps, one endpoint under 0 ps after them;
+- setup: -210.0 ps at WC before its mend, -84.7 ps after 135 swaps for setup
+  and 7 for slew, 11 pins over their slew limit;
+- final report: setup -84.7 / +134.0 / +246.9 ps, hold +4.8 / -0.0 /
+  -9.7 ps at WC / TC / BC.
+
+The closure had made it worse. The worst path is the APB request into the
+register file's response (``u_apb.request_addr[1]`` to
+``u_regs/response_rdata[0]``, the max_delay of one core period), then
+``u_steer/east_tag[58]`` into ``u_slice3`` (-55.5 ps) and a merge-buffer
+path (-11.4 ps). On the first, the nets that the closure's repair created
+in ``u_regs`` came out of the route at 0.44 to 0.54 fF/um of wire (28.8 fF
+on 58 um of half-perimeter for ``u_regs/net40018``), against about 0.2 on
+the path's unchanged nets. The repair had judged them on placement
+estimates, and their route over every kept wire in the centre gap detoured.
+
+Second pass
+-----------
+
+The closure stage now runs a second pass (``close2``) on the first pass's
+finished result, so that its repair reads the routed nets' own extraction.
+A threshold swap in place no longer takes its nets' wires off, since the
+kit's three threshold libraries give every cell the same outline and pin
+shapes (424 cells compared). The first pass ran with the stage as committed
+at 7e871ef. The second ran with be89e29.
+
+The second pass's edits:
+
+- 278 threshold swaps of the first pass's final stage made again;
+- port registers 57.0 ps from the mean at worst, 9 leaf nets with early
+  ones delayed;
+- the core reset register (``u_reset.u_core_reset_sync.data_out``) 110.5 ps
+  from the mean, moved to a leaf 4.3 um away that the first pass had
+  tapped;
+- 5 leaf buffers for clock-pin slew, 4 long wires buffered;
+- 83 endpoints under the 25 ps setup margin (worst -84.7 ps), 122 under the
+  5 ps hold margin (worst -78.9 ps once setup was repaired), 42 boundary
+  endpoints under 12 ps;
+- after the repairs, on placement estimates for the new nets: setup -0.0 ps
+  at WC, hold +11.9 / +7.3 / +5.0 ps at WC / TC / BC; 256 new cells, 701
+  nets touched, 445 of them unwired.
 
 Stage times
 -----------
