@@ -381,8 +381,8 @@ and ``flow/scripts/handoff_*.tcl`` hold the recipes.
    * - ``HANDOFF_SLICE_SOURCE``
      - ``build/flow/rae_slice/results/asap7/rae_slice/base``
    * - ``HANDOFF_TOP_SOURCE``
-     - ``build/flow/rae_top/results/asap7/rae_top/close``, the closure
-       stage's results
+     - ``build/flow/rae_top/results/asap7/rae_top/close2``, the closure
+       stage's second pass
 
 For revision B, for example, ``make handoff-top HANDOFF_REVISION=B
 HANDOFF_TOP_SOURCE=<folder>``.

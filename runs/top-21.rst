@@ -184,6 +184,68 @@ The second pass's edits:
   at WC, hold +11.9 / +7.3 / +5.0 ps at WC / TC / BC; 256 new cells, 701
   nets touched, 445 of them unwired.
 
+Its route (701 touched and 431 scan-enable nets unwired) was clean after
+seven passes in about 35 minutes, with no ``DRT-1231``. The final stage read
+setup -87.2 ps at WC before its mend and -69.1 ps after 15 swaps, hold
+-4.1 ps at BC after 33 swaps, 2 pins over their slew limit. The worst path
+is the same APB request path, through the same cells: the second pass had
+resized drivers on it, which replaced those nets' extracted parasitics by
+placement estimates, so its repair read -0.0 ps, and the route put the
+wires back as they were. The next path is ``u_steer/east_tag[56]`` into
+``u_slice3`` (-37.5 ps).
+
+Measured on the first pass's final database, two-pin nets over 30 um of
+half-perimeter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - wire capacitance per um, median
+     - 90th percentile
+   * - rerouted by the closure
+     - 561
+     - 0.290 fF
+     - 0.423 fF
+   * - kept
+     - 8,184
+     - 0.212 fF
+     - 0.294 fF
+   * - platform estimate
+     -
+     - 0.173 fF
+     -
+
+The closure now estimates the nets that it will route again at the
+rerouted median (0.29 fF/um, and the wire resistance in the same ratio).
+
+Third pass
+----------
+
+The third pass (``close3``, commit 54d7e38) ran with that estimate on the
+second pass's result. It found 69 endpoints under the 25 ps setup margin
+(worst -69.1 ps), and its repair ended at -94.3 ps, since every net that it
+touched was now timed at the higher estimate. Its route was stopped: a
+repair that cannot reach 0 ps on its own estimates would not route to it.
+
+A fourth start (``closem``) ran the stage on the final database before
+closure with the scaled estimate, a setup margin of 10 ps in place of 25
+and only the pins actually over a design rule selected, so as to touch as
+little as possible. Its setup repair began at -106.4 ps and ended at
+-187.3 ps (``u_slice3/in_tag``), and it was stopped before its route. The
+scaled estimate is wrong for the long nets: the buffered slice inputs run
+on M6 and M7 at about 0.06 fF/um (``net39823``, 12.8 fF on 207 um). The
+estimate was taken back out of the stage.
+
+Four closure attempts have now missed setup on top-21: one pass
+(-84.7 ps), a second pass on the first's extraction (-69.1 ps), a third
+with estimates scaled to the rerouted wire (-94.3 ps before its route) and
+a fourth with smaller margins (-187.3 ps before its route). Each was made
+worse by the repair itself, which took the APB request path from +14.6 ps
+in the final stage before closure to -84.7 ps. The best routed result is
+the second pass (``close2``): setup -69.1 ps at WC, hold -4.1 ps at BC.
+
 Stage times
 -----------
 

@@ -729,7 +729,7 @@ def write(patch, options, agreement, compare, seconds):
                      f"({counts['conflicting rewires']} conflicting)\n")
         handle.write(f"endpoints copied      {counts['endpoints copied whole']} whole, after the check\n")
         handle.write(f"new registers         {len(compare['new_registers'])}\n")
-        handle.write(f"removed registers     {len(patch.removed)}\n")
+        handle.write(f"removed cells         {len(patch.removed)}\n")
         handle.write(f"new cells             {len(patch.cells)}\n")
         handle.write(f"copied gates          {counts['copied gates']} (before pruning)\n")
         handle.write(f"nets reused           {counts['reused']}\n")
@@ -745,7 +745,7 @@ def write(patch, options, agreement, compare, seconds):
         for master, count in sorted(masters.items()):
             handle.write(f"  {count:6d} {master}\n")
     print(f"eco_patch: {len(patch.cells)} new cells, {len(patch.rewires)} pins rewired, "
-          f"{len(patch.connections)} pins reconnected, {len(patch.removed)} registers removed, {seconds:.0f} s")
+          f"{len(patch.connections)} pins reconnected, {len(patch.removed)} cells removed, {seconds:.0f} s")
 
 
 if __name__ == "__main__":

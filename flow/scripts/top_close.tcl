@@ -378,13 +378,6 @@ set long_wires [buffer_long_wires close_long_wire]
 # one; the extracted parasitics then replace them on every other net. Any
 # clock edit above is made first: with the estimates set up, insert_buffer
 # stopped on EST-0104 in an earlier closure round (top-16).
-# Every net that gets an estimate is routed again over the kept wires. On
-# top-21's first pass, two-pin nets over 30 um so rerouted came out at a
-# median of 0.29 fF/um of half-perimeter (0.42 at the 90th percentile)
-# against 0.21 on the kept ones and the platform's estimate of 0.173, and
-# repairs judged on that estimate lost up to 80 ps of setup once routed.
-# The estimate is scaled to the rerouted median, in length for resistance.
-set_wire_rc -signal -resistance [expr {3.23151e-02 * 0.29 / 0.173}] -capacitance 0.29
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef

@@ -1,0 +1,103 @@
+eco1-1: ECO 1 on slice-9
+========================
+
+eco1-1 is revision B's slice: ECO 1 (``eco/eco1_slice.patch``) made on
+slice-9's routed database by the functional ECO stage (``make eco-slice``,
+variant ``eco1``), twelve threads. Placement, pins, outline, RAMs and grid
+are slice-9's.
+
+Generated patch
+---------------
+
+The comparison of the resynthesized patched RTL with slice-9's netlist found
+861 changed endpoints, because ``alloc_valid`` feeds the lookup correction of
+every queue entry, and resynthesis restructured all of ``slice_lines``. The
+generated patch rewired 114 pins and copied 3,628 cells over its four check
+rounds, and 217 endpoints still differed from the patched netlist (228 after
+the top-level fixes of 77d8f82). The cause was not found. The stage
+therefore takes hand-written edits for ECO 1 (``eco/eco1_slice.tcl``),
+which ``scripts/eco_check.py`` proves endpoint by endpoint against the
+patched netlist.
+
+Edits
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - check
+     - result
+   * - ``alloc_valid`` and ``admit`` drivers only
+     - failed, 175 endpoints (``line_pointer_array``, ``line_valid``,
+       ``line_total``)
+     - two internal readers of ``alloc_valid`` missed
+   * - with both readers mended, hold term from ``admit_ready``
+     - passed, 861 endpoints proved
+     - -67.4 ps at WC after the route, through the late ``admit_ready``
+       (slew 218.7 ps on eight loads)
+   * - hold term from ``admit_ready``'s ``OAI21`` inputs (``OA211``)
+     - passed, 861 endpoints proved
+     - -30.1 ps at WC after the route; +7.3 ps after the final stage's
+       setup mend
+
+The last version adds 14 cells (an ``AND4`` and ``OR2`` for ``general_ok``
+and its complement from ``stat_rob_used``, ``OR4``, ``OR3`` and ``NOR2``
+for a zero origin, ``NOR2``, ``OR2`` and ``AND2`` stages on
+``alloc_valid`` and its two internal copies, an ``OA211``, ``AOI21`` and
+``NOR2`` on ``admit``) and removes the inverter and the ``AO21`` that drove
+``alloc_valid`` and ``admit``: 0.02% of 85,944 cells, none moved.
+
+Route and final stage
+---------------------
+
+The first route attempt (34 nets, 82,730 held) left one violation between
+``eco1_net_hold_admit`` and the held net ``u_lines/_12926_``. The second, with
+that net routed too, was clean; 109,770 fill cells of the start went back
+and 21 were left out where the change stands.
+
+The slice's final stage mended hold as usual, and for ECO variants it now
+also mends setup and slew by threshold swaps in place
+(``flow/scripts/eco_pre_final.tcl``): 80 cells in the first round, one in
+the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-9 (revision A)
+     - eco1-1
+   * - setup at WC, final report
+     - +2.4 ps
+     - +7.3 ps (-30.1 ps before the threshold mend)
+   * - hold at WC / TC / BC, final report
+     - +12.0 / +10.4 / +4.4 ps
+     - +12.0 / +10.4 / +4.4 ps
+   * - cells added, removed, moved
+     - (start)
+     - 14, 2, 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (twelve threads)
+     - time
+     - peak memory
+   * - edit
+     - 252 s
+     - 4.7 GB
+   * - route, first attempt
+     - 742 s
+     - 9.5 GB
+   * - route, second attempt
+     - 782 s
+     - 10.6 GB
+   * - final stage and GDS
+     - 1,247 s
+     - 5.6 GB
+
+Sign-off
+--------
+
+``signoff run signoff/rae_slice_eco1.toml -j 4 --record``: see the run
+table.
