@@ -324,6 +324,16 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      - none
      - 0 router violations (eight passes)
      - 154,705 with the slices (73% of the core)
+   * - top-21, closure
+     - ``rae_top``
+     - 7e871ef (first pass ``close``), be89e29 (second pass ``close2``), RTL f5fc465; third and fourth passes stopped before their route
+     - routed, GDS, whole sign-off of ``close2`` without ``--record`` (SIGNOFF FAIL: slack, electrical)
+     - -84.7 first pass, final report; -69.1 second pass, sign-off, SS
+     - -242.2 sign-off, SS (16 endpoints)
+     - -4.1 at FF, sign-off (1 endpoint)
+     - none
+     - 0 router violations (both passes)
+     - 154,846 with the slices (73% of the core)
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``
@@ -336,5 +346,6 @@ Records: ``slice-2.rst``, ``slice-6.rst``, ``slice-7.rst``, ``top-4.rst``,
 (with the trial top-11), ``slice-8.rst`` (with slice-9), ``top-12.rst``,
 ``top-13.rst``, ``top-14.rst`` (with its own checks), ``top-15.rst``,
 ``top-16.rst``, ``top-17.rst``, ``top-18.rst``, ``top-19.rst`` and
-``top-20.rst`` (with its own checks) and ``top-21.rst`` (the flow in one
-pass, to its final stage).
+``top-20.rst`` (with its own checks), ``top-21.rst`` (the flow in one
+pass, with four closure attempts) and ``eco1-1.rst`` (ECO 1 on slice-9).
+``top21_route.png`` is top-21's second closure pass routed.

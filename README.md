@@ -29,12 +29,13 @@ The routed top of run top-20 (the flow's own routing image): four slices on the 
 
 ## Status
 
-Signed off: `signoff/rae_slice.toml` (slice-9, run again with the locked die-area goals: **SIGNOFF PASS**, 29 passed) and `signoff/rae_top.toml` (top-20: **SIGNOFF PASS**, 29 passed). Neither level was built by one `make signoff` run: top-20 is top-10 carried through six ECO rounds in variant folders. The block is therefore not signed off as make builds it. Open, in `signoff/pending`:
+Signed off: `signoff/rae_slice.toml` (slice-9: **SIGNOFF PASS**, 29 passed) and `signoff/rae_top.toml` (top-20: **SIGNOFF PASS**, 29 passed). top-20 is top-10 carried through six ECO rounds in variant folders, so the block is not signed off as make builds it. Open, in `signoff/pending`:
 
-- `make signoff-base` has not run from a clean checkout to its end. The flow now closes the top in one pass: a fixed slice input transition budget for the slice's views, each slice's clock offset set at the tree, long two-pin nets buffered at global route, and one closure stage on the routed top. Run top-21, its first trial, routed clean and reached the closure stage, which left setup 6 ps short and the core reset register that drives the slices' `rst_n` 116 ps from the mean clock arrival (runs/top-21.rst).
-- Flat hold at FF out of `u_slice1` is +0.3 ps on top-20, under the plan's 6 ps at the slice boundary, so `make flat-timing` fails there; the closure stage now repairs boundary hold to 12 ps through the views.
+- `make signoff-base` has not run from a clean checkout to its end.
+- The make-built top misses timing. Run top-21 (runs/top-21.rst) built the top from synthesis with the one-pass flow, then ran four closure attempts. The best, the closure's second pass (`close2`), was signed off without `--record` (commit be89e29's flow on 7e871ef's first pass): setup -69.1 ps at SS on the APB request path into `u_regs`, hold -4.1 ps at FF on one scan path, and two pins over their slew limit. Every other check passed. On all four attempts the closure's own repair made setup worse: it judged new nets on placement estimates, and they were routed again over the kept wires with detours.
+- Flat hold at FF out of `u_slice1` is +0.3 ps on top-20, under the plan's 6 ps at the slice boundary, so `make flat-timing` fails there.
 
-Revision B (ECO 1 in the slice, ECO 2 in the top) is specified, model-checked, reviewed (doc/design_review.rst, rows B1 to B7) and written as patches in `eco/`, with its own bench runs: CI runs its bench on both ECO configurations. Its layouts are not built: the functional ECO stage on the routed databases and revision B's sign-off are open, and so is release 1.0. The hand-off views (`make handoff-slice handoff-top`) were built once from slice-9 and top-20.
+Revision B (ECO 1 in the slice, ECO 2 in the top) is specified, model-checked, reviewed (doc/design_review.rst, rows B1 to B7) and written as patches in `eco/`. Run eco1-1 (runs/eco1-1.rst) made ECO 1 on slice-9's routed database with hand-written cell edits (`eco/eco1_slice.tcl`, 14 cells added, 2 removed, none moved), which the stage proves endpoint by endpoint against the patched netlist. Its setup is +7.3 ps at WC after threshold swaps in place. Its sign-off found 24 router violations (corner spacing and end of line) between the change and held wires, which the ECO route's own check had not seen, so the route now checks again over the restored wires and eco1-1 is routed again. ECO 2 was edited onto top-21's `close2` (121 cells added, 59 swept) and has not been routed. Revision B's sign-off and release 1.0 are open. The hand-off views (`make handoff-slice handoff-top`) were built once from slice-9 and top-20.
 
 The RTL of revision A is frozen at commit f5fc465. The outlines are locked: slice die 190.08 x 189.81 um, core 187.92 x 187.65 um at 46% starting utilization; top die 859.248 x 248.67 um (3.5:1). `LANES` is 4.
 
@@ -48,8 +49,8 @@ make signoff          # both levels to GDS and views, whole sign-off, own checks
 make model            # the Murphi models (about 8 minutes)
 ```
 
-`make signoff` runs `signoff-base`: the slice to GDS and views, its sign-off beside the top's build up to global route, the top to its closure stage, the top's sign-off, and the own checks (scan flush, four-state reset, SLVT share, IR split, flat timing with clock arrivals, floorplan checks on the final databases). A run stopped part-way goes on from its last finished stage. Every flow stage runs on 12 threads.
+`make signoff` runs `signoff-base` and then `signoff-revb`. `signoff-base` builds the slice to GDS and views and signs it off beside the top's build up to global route. It then takes the top through its closure stage (two passes) and signs it off, and runs the own checks: scan flush, four-state reset, SLVT share, IR split, flat timing with clock arrivals, and floorplan checks on the final databases. `signoff-revb` starts from revision A's build folder. It makes ECO 1 on the routed slice (`make eco-slice`) and signs it off, makes ECO 2 on the closed top with those views (`make eco-top`) and signs it off, then runs the scan flush, SLVT share and flat timing on revision B. A run stopped part-way goes on from its last finished stage. Every flow stage runs on 12 threads.
 
-CI (`bash .ci/run`) runs, in parallel: the binary32 adder unit test and `signoff run --only lock,design,bench,coverage,mutants` on both levels; revision B's patched copy (`make eco-tree`) and `signoff run --only lock,design,bench` on `signoff/rae_slice_eco1.toml` and `signoff/rae_top_eco2.toml`; and the slice flow through global placement with its checks, then `signoff run --early` on both levels. On a clean clone of commit 2481c17 it gave 4 passed, 0 failed in 25 minutes, beside a twelve-thread detailed route.
+CI (`bash .ci/run`) runs, in parallel: the binary32 adder unit test and `signoff run --only lock,design,bench,coverage,mutants` on both levels; revision B's patched copy (`make eco-tree`) and `signoff run --only lock,design,bench` on `signoff/rae_slice_eco1.toml` and `signoff/rae_top_eco2.toml`; and the slice flow through global placement with its checks, then `signoff run --early` on both levels. On a clean clone of commit 54d7e38 it gave 4 passed, 0 failed in about 22 minutes, beside the closure stage and a slice sign-off.
 
 Documents: `doc/plan.rst` (architecture, clocking, power, test, the ECOs), `doc/interface.rst` (the specification, revision B included), `doc/integration.rst` (integration notes), `doc/floorplan.rst`, `doc/slice.rst` and `doc/top.rst` (microarchitecture), `doc/models.rst`, `doc/verification.rst`, `doc/design_review.rst`, and `runs/` (the run table and records).
