@@ -129,19 +129,24 @@ eco-edit: eco-compare
 # held nets routed too. Each attempt waits until the machine has the memory
 # for it.
 eco-route: eco-edit
-	$(call eco_restart,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_SCRIPTS)/eco_route.tcl $(ECO_SCRIPTS)/eco_pin_access.tcl $(ECO_RESULTS)/6_0_eco_edit.odb)
+	$(call eco_restart,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_SCRIPTS)/eco_route.tcl $(ECO_SCRIPTS)/eco_route_check.tcl $(ECO_SCRIPTS)/eco_pin_access.tcl $(ECO_RESULTS)/6_0_eco_edit.odb)
 	if [ ! -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
 	  for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	    while [ $$(free -g | awk '/^Mem:/ {print $$7}') -lt $(ECO_ROUTE_MEMORY) ]; do \
 	      echo "$$(date +%T) waiting for $(ECO_ROUTE_MEMORY) GB of free memory"; sleep 300; \
 	    done; \
+	    rm -f $(ECO_LOGS)/6_0_eco_route_check_$$attempt.log; \
 	    $(call eco_timed,route_$$attempt) $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route.tcl \
 	      RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(ECO_FINAL_ARGS) \
 	      RAE_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	      && test -f $(ECO_RESULTS)/6_1_fill.odb \
+	      && $(call eco_timed,route_check_$$attempt) $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route_check.tcl \
+	        RUN_LOG_NAME_STEM=6_0_eco_route_check_$$attempt $(ECO_FINAL_ARGS) \
 	      && test -f $(ECO_RESULTS)/6_1_fill.odb && break; \
 	    pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
 	      $(ECO_LOGS)/6_0_eco_route_$$attempt.log | sort -u); \
-	    released=$$(grep -c 'ERROR FLW-1207' $(ECO_LOGS)/6_0_eco_route_$$attempt.log); \
+	    released=$$(cat $(ECO_LOGS)/6_0_eco_route_$$attempt.log $(ECO_LOGS)/6_0_eco_route_check_$$attempt.log \
+	      2>/dev/null | grep -c 'ERROR FLW-1207'); \
 	    if { [ -z "$$pins" ] && [ "$$released" = 0 ]; } || [ $$attempt = $(ECO_ROUTE_ATTEMPTS) ]; then exit 1; fi; \
 	    if [ -n "$$pins" ]; then \
 	      echo "route attempt $$attempt stopped on DRT-1231 at $$pins"; \

@@ -99,5 +99,18 @@ the second.
 Sign-off
 --------
 
-``signoff run signoff/rae_slice_eco1.toml -j 4 --record``: see the run
-table.
+The first whole run (``signoff run signoff/rae_slice_eco1.toml -j 4
+--record``, on the database above) passed equivalence against the
+resynthesized patched netlist, ``frozen`` (pins and outline),
+``placement``, slack (36 items), clocks, electrical, the bench (15 runs),
+coverage, RTL comparison, gate simulation, LVS and IR drop. It failed
+``routing``: 24 violations of the router's rules (corner spacing on M2,
+M3 and M4, end-of-line keep-out on M4) between new or rerouted nets
+(``eco1_net_hold_alloc``, ``admit``, ``look_origin[*]``, ``net783``) and
+held wires. The ECO route's own check had read none, because the router
+does not apply those rules against special wires. The route now runs the
+router's check again with the held wires restored (``drt::check_drc`` over
+the change's extent, 1.5 minutes). On this database it reports 72 entries
+in that box, the 24 among them.
+
+The route, final stage and sign-off are being run again.
