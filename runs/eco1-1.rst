@@ -108,9 +108,19 @@ coverage, RTL comparison, gate simulation, LVS and IR drop. It failed
 M3 and M4, end-of-line keep-out on M4) between new or rerouted nets
 (``eco1_net_hold_alloc``, ``admit``, ``look_origin[*]``, ``net783``) and
 held wires. The ECO route's own check had read none, because the router
-does not apply those rules against special wires. The route now runs the
-router's check again with the held wires restored (``drt::check_drc`` over
-the change's extent, 1.5 minutes). On this database it reports 72 entries
-in that box, the 24 among them.
+does not apply those rules against special wires. Read from this database in
+a session of its own, the router's check (``drt::check_drc``, 1.5 minutes
+over the change's extent) reports 72 entries in that box, the 24 among
+them.
 
-The route, final stage and sign-off are being run again.
+The run's verdict was **SIGNOFF FAIL**, 27 passed, failed ``routing`` and
+``drc`` (4 markers of M3.S.6, corner-to-corner spacing, one of them at the
+same place as the router's violation between ``admit`` and
+``u_ingress/_08937_``). Its figures: setup +18.8 ps at SS, hold +1.5 ps at
+FF, 44.1 mW, all five goals met (14 cells added, 2 removed, 0 moved). The
+figures that ``--record`` wrote from this failed run were not kept.
+
+The check in the route's own session missed them too: it reads the held
+wires as the router held them. The router's check therefore runs in a
+session of its own on the written database (``eco_route_check.tcl``), and
+the route, final stage and sign-off are being run again.
