@@ -246,6 +246,39 @@ worse by the repair itself, which took the APB request path from +14.6 ps
 in the final stage before closure to -84.7 ps. The best routed result is
 the second pass (``close2``): setup -69.1 ps at WC, hold -4.1 ps at BC.
 
+Sign-off of the second pass
+---------------------------
+
+``signoff run signoff/rae_top.toml -j 10 -D
+top_results=build/flow/rae_top/results/asap7/rae_top/close2``, without
+``--record``, 89 minutes beside the slice's ECO runs: **SIGNOFF FAIL**, 27
+passed; failed ``slack``, ``electrical`` and ``record``; not applicable:
+frozen, antenna, rebuilt, faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -69.1 ps at SS in func and shift (``u_apb.request_addr[1]`` to
+       ``u_regs/response_rdata[0]``; 16 endpoints, -242.2 ps in all, in
+       func); hold -4.1 ps at FF (``u_ingress/entry0[284]`` to
+       ``entry0[291]/SI``, one endpoint)
+   * - electrical
+     - 2 pins over their slew limit at SS: ``u_slice1/in_data[49]`` 269.3
+       ps (the slice input budget is 250 ps), ``u_regs/wire39755/A`` 326.0
+       ps (limit 320 ps)
+   * - record
+     - compared with top-20's recorded figures: cell area 9,373.5 against
+       9,855.6 um2, setup -69.1 ps against +1.8 ps
+   * - clocks, crossings, equivalence, LVS, DRC (430 of 2,150 windows),
+       IR drop, power (218.3 mW), levels, goals, bench, coverage, mutants,
+       gate simulation
+     - pass
+
+Flat timing and the other own checks were not run on ``close2``.
+
 Stage times
 -----------
 
