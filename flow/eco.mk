@@ -141,7 +141,7 @@ eco-route: eco-edit
 	      RAE_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	      && test -f $(ECO_RESULTS)/6_1_fill.odb \
 	      && $(call eco_timed,route_check_$$attempt) $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_route_check.tcl \
-	        RUN_LOG_NAME_STEM=6_0_eco_route_check_$$attempt $(ECO_FINAL_ARGS) \
+	        RUN_LOG_NAME_STEM=6_0_eco_route_check_$$attempt $(ECO_FINAL_ARGS) NUM_CORES=4 \
 	      && test -f $(ECO_RESULTS)/6_1_fill.odb && break; \
 	    pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
 	      $(ECO_LOGS)/6_0_eco_route_$$attempt.log | sort -u); \
