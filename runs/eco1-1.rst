@@ -123,4 +123,8 @@ figures that ``--record`` wrote from this failed run were not kept.
 The check in the route's own session missed them too: it reads the held
 wires as the router held them. The router's check therefore runs in a
 session of its own on the written database (``eco_route_check.tcl``), and
-the route, final stage and sign-off are being run again.
+the route, final stage and sign-off were run again. In a session of its
+own, the check over the whole change took 44 GB and was killed by the
+kernel, so it now runs on 50 um tiles on four threads (about 14 GB and 75
+s a tile). That route was running when the session stopped, and eco1-1 has
+no passing sign-off.

@@ -277,7 +277,13 @@ frozen, antenna, rebuilt, faults.
        gate simulation
      - pass
 
-Flat timing and the other own checks were not run on ``close2``.
+Flat timing (``make flat-timing``, both netlists and each SPEF from the two
+sign-off runs, slice-9 and ``close2``) failed: setup -69.1 ps at SS, hold
+-4.1 ps at FF, and boundary hold at FF of +0.6 ps out of ``u_slice1`` and
++1.6 ps out of ``u_slice0``, under the plan's 6 ps. The closure's boundary
+repair to 12 ps through the views did not reach 6 ps flat. The scan flush,
+four-state reset, SLVT share, IR split and floorplan checks were not run on
+``close2``.
 
 Stage times
 -----------
