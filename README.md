@@ -33,6 +33,7 @@ Signed off: `signoff/rae_slice.toml` (slice-9: **SIGNOFF PASS**, 29 passed) and 
 
 - `make signoff-base` has not run from a clean checkout to its end.
 - The make-built top misses timing. Run top-21 (runs/top-21.rst) built the top from synthesis with the one-pass flow, then ran four closure attempts. The best, the closure's second pass (`close2`), was signed off without `--record` (commit be89e29's flow on 7e871ef's first pass): setup -69.1 ps at SS on the APB request path into `u_regs`, hold -4.1 ps at FF on one scan path, and two pins over their slew limit. Every other check passed. On all four attempts the closure's own repair made setup worse: it judged new nets on placement estimates, and they were routed again over the kept wires with detours.
+- Revision B: eco1-1 failed `routing` and `drc` on 24 spacing violations to held wires, and ECO 2 is not routed (rows `rae_slice_eco1:*` and `revision_b`).
 - Flat hold at FF out of `u_slice1` is +0.3 ps on top-20 and +0.6 ps on top-21's `close2`, under the plan's 6 ps at the slice boundary, so `make flat-timing` fails there.
 
 Revision B (ECO 1 in the slice, ECO 2 in the top) is specified, model-checked, reviewed (doc/design_review.rst, rows B1 to B7) and written as patches in `eco/`. Run eco1-1 (runs/eco1-1.rst) made ECO 1 on slice-9's routed database with hand-written cell edits (`eco/eco1_slice.tcl`, 14 cells added, 2 removed, none moved), which the stage proves endpoint by endpoint against the patched netlist. Its setup is +7.3 ps at WC after threshold swaps in place. Its sign-off found 24 router violations (corner spacing and end of line) between the change and held wires, which the ECO route's own check had not seen, so the router's check now runs on the written database, in tiles. eco1-1's route with that check was stopped at the session's end, and it has no passing sign-off. ECO 2 was edited onto top-21's `close2` (121 cells added, 59 swept) and has not been routed. Revision B's sign-off and release 1.0 are open. The hand-off views (`make handoff-slice handoff-top`) were built once from slice-9 and top-20.
