@@ -138,7 +138,7 @@ eco-slice:
 eco-top:
 	test -d $(ECO_TREE)/rtl || { echo "no revision B tree; make eco-tree"; exit 1; }
 	$(MAKE) -f flow/flow.mk eco ECO_LEVEL=rae_top ECO_VARIANT=eco2 ECO_RTL=$(abspath $(ECO_TREE))/rtl \
-	  ECO_SCRIPT=$(ECO2_SCRIPT) RAE_SLICE_VIEWS=$(abspath $(SLICE_ECO))
+	  ECO_SCRIPT=$(ECO2_SCRIPT) RAE_SLICE_VIEWS=$(abspath $(SLICE_ECO)) RAE_SLICE_GDS=$(abspath $(SLICE_ECO))/6_final.gds
 
 # Revision B from revision A's build folder (make signoff-base first): the
 # two ECOs, their sign-off and the own checks that read the final databases.

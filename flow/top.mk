@@ -95,13 +95,24 @@ top-gds: top-final
 # needed; the boundary's hold 12 ps, the plan's 6 ps at the slice's ports
 # plus the 5 ps by which the views read boundary hold better than flat
 # timing (top-20).
-# The stage runs twice. Its repairs are judged on placement estimates for
+# The stage runs three times. Its repairs are judged on placement estimates for
 # the nets that they create, and on top-21 those nets, rerouted over every
 # kept wire in the crowded centre gap, came out at up to 0.5 fF/um, twice
 # the estimate: setup fell from -6.0 ps after the edits to -84.7 ps after the
 # final stage. The second pass (close2) starts from the first one's routed,
-# extracted and finished result.
-TOP_CLOSE_VARIANT = close2
+# extracted and finished result; it read -69.1 ps after its final stage.
+# The third pass (close3) starts from the second's and inserts nothing for
+# setup or slew (RAE_CLOSE_SIZE_ONLY, close_sizing.tcl): registers that
+# launch into a slice under the setup margin move to an earlier leaf of
+# their clock gate nearby, cells are sized on the extracted wires to a
+# setup margin of 10 ps and under 90% of each slew limit, and hold is
+# repaired to 5 ps as before.
+# close3 read -7.9 ps at WC after its final stage, on four tag registers
+# into u_slice3 that it had moved by the shift needed alone; the fourth pass
+# (close4) does the same on close3's result with a cushion of 15 ps on each
+# move.
+TOP_CLOSE_VARIANT = close4
+TOP_CLOSE_SIZE_MARGINS = RAE_CLOSE_SIZE_ONLY=1 RAE_CLOSE_SETUP_MARGIN=10 RAE_CLOSE_HOLD_MARGIN=5
 TOP_CLOSE_FROM = $(TOP_RESULTS)
 TOP_CLOSE_RESULTS = $(TOP_WORK)/results/asap7/rae_top/$(TOP_CLOSE_VARIANT)
 TOP_CLOSE_LOGS = $(TOP_WORK)/logs/asap7/rae_top/$(TOP_CLOSE_VARIANT)
@@ -114,9 +125,13 @@ top-close: top-final
 	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-close-pass TOP_CLOSE_VARIANT=close TOP_CLOSE_FROM=$(TOP_RESULTS)
 	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-close-pass TOP_CLOSE_VARIANT=close2 \
 	  TOP_CLOSE_FROM=$(TOP_WORK)/results/asap7/rae_top/close
+	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-close-pass TOP_CLOSE_VARIANT=close3 \
+	  TOP_CLOSE_FROM=$(TOP_WORK)/results/asap7/rae_top/close2 'TOP_CLOSE_MARGINS=$(TOP_CLOSE_SIZE_MARGINS)'
+	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-close-pass TOP_CLOSE_VARIANT=close4 \
+	  TOP_CLOSE_FROM=$(TOP_WORK)/results/asap7/rae_top/close3 'TOP_CLOSE_MARGINS=$(TOP_CLOSE_SIZE_MARGINS) RAE_CLOSE_RETAP_CUSHION=15'
 
 top-close-pass:
-	$(call rae_restart,$(TOP_CLOSE_RESULTS)/6_0_close_edit.odb,$(addprefix $(TOP_SCRIPTS)/,top_close.tcl top_extract.tcl long_wires.tcl) $(TOP_CLOSE_FROM)/6_1_fill.odb $(wildcard $(TOP_CLOSE_FROM)/6_0_vt_swaps.txt $(TOP_CLOSE_FROM)/6_0_setup_swaps.txt) $(RAE_SLICE_VIEWS)/rae_slice_WC.lib)
+	$(call rae_restart,$(TOP_CLOSE_RESULTS)/6_0_close_edit.odb,$(addprefix $(TOP_SCRIPTS)/,top_close.tcl top_extract.tcl long_wires.tcl close_sizing.tcl) $(TOP_CLOSE_FROM)/6_1_fill.odb $(wildcard $(TOP_CLOSE_FROM)/6_0_vt_swaps.txt $(TOP_CLOSE_FROM)/6_0_setup_swaps.txt) $(RAE_SLICE_VIEWS)/rae_slice_WC.lib)
 	if [ ! -f $(TOP_CLOSE_RESULTS)/6_0_close_edit.odb ]; then \
 	  rm -f $(TOP_CLOSE_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_0_close_access.txt && \
 	  cp $(TOP_CLOSE_FROM)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_0_close_in.odb && \

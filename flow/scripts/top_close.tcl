@@ -13,6 +13,9 @@
 # the detailed route over the kept wires runs in a session of its own
 # (top_close_route.tcl), so that it can be started again with the wires of
 # more nets taken off when it meets a pin without an access point.
+# With RAE_CLOSE_SIZE_ONLY set, the stage makes no clock edit, inserts no
+# buffer for setup or slew, and mends both by sizing cells on the extracted
+# wires instead (close_sizing.tcl); only the hold repairs insert cells.
 
 proc close_margin {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -43,6 +46,7 @@ set hold_margin [close_margin RAE_CLOSE_HOLD_MARGIN ""]
 # slice's ports: the views read hold at the boundary about 5 ps better than
 # flat timing does.
 set boundary_margin [close_margin RAE_CLOSE_BOUNDARY_HOLD_MARGIN ""]
+set size_only [close_margin RAE_CLOSE_SIZE_ONLY 0]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_close_in.odb 6_0_close_in.sdc
@@ -130,6 +134,11 @@ proc close_report {when} {
 }
 close_report "as read"
 
+proc worst_slack {kind} {
+  set path [lindex [find_timing_paths -path_delay $kind -sort_by_slack] 0]
+  return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+
 # The database as it was, to tell new, resized and moved cells afterwards.
 set masters {}
 set locations {}
@@ -154,19 +163,7 @@ proc clock_iterm {pin} {
   return [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
 }
 
-proc pin_slew {pin scenes} {
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach rf {rise fall} {
-      set slew [$vertex slew_scenes_string $rf $scenes max 0 3]
-      if {![string is double -strict $slew]} {
-        utl::error FLW 1030 "unparsed slew '$slew' at [get_full_name $pin]"
-      }
-      set worst [expr {max($worst, $slew)}]
-    }
-  }
-  return $worst
-}
+source $::env(RAE_SCRIPTS)/close_sizing.tcl
 
 # Nets whose pins the stage changes without a new, resized or moved cell on
 # them; their wires are taken off with the others.
@@ -224,6 +221,9 @@ dict for {pin offsets} [port_offsets] {
 }
 utl::info FLW 944 [format "port registers %.1f ps from the mean at worst; %d leaf nets with early ones, %d late ones" \
   $worst [dict size $early] $late]
+if {$size_only} {
+  set early {}
+}
 dict for {net pins} $early {
   set box [[sta::sta_to_db_inst [[lindex $pins 0] instance]] getBBox]
   insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
@@ -281,6 +281,9 @@ dict for {pin corners} $pins {
     lappend off_mean [concat $entry [list $offset]]
   }
 }
+if {$size_only} {
+  set off_mean {}
+}
 foreach entry $off_mean {
   lassign $entry pin net gate x y offset
   set best ""
@@ -330,6 +333,9 @@ foreach pin [all_registers -clock_pins] {
 }
 utl::info FLW 945 [format "clock-pin slew at TC: worst %.1f ps, %d nets with pins over %.0f ps" $worst [dict size $over] $clock_slew_target]
 set added 0
+if {$size_only} {
+  set over {}
+}
 dict for {name pins} $over {
   set net [get_nets $name]
   set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -371,7 +377,23 @@ utl::info FLW 946 "$added leaf buffers added for clock-pin slew"
 
 # LONG TWO-PIN NETS
 # On the extraction, before the estimates are set up (long_wires.tcl).
-set long_wires [buffer_long_wires close_long_wire]
+if {!$size_only} {
+  set long_wires [buffer_long_wires close_long_wire]
+} else {
+  # SIZING
+  # On the extraction alone, before the estimates are set up, so that the
+  # extracted parasitics that are read over them below keep every resized
+  # cell's nets.
+  set ::close_slew_limit $limit
+  if {$setup_margin ne ""} {
+    foreach net [retap_slice_launchers $setup_margin 100.0 [close_margin RAE_CLOSE_RETAP_CUSHION 0.0]] {
+      lappend moved_pin_nets $net
+    }
+    utl::info FLW 1047 "[size_for_setup $setup_margin 3] cells resized for setup"
+    utl::info FLW 1048 "[size_for_slew 0.9 $setup_margin] cells resized for slew"
+    utl::info FLW 1016 [format "after the sizing: worst setup %.1f ps" [worst_slack max]]
+  }
+}
 
 # PARASITICS
 # Placement estimates, so that the nets that the stage creates or changes get
@@ -408,10 +430,6 @@ utl::info FLW 1005 [format "%d nets with a pin over %.0f ps of slew or over its 
 
 # The data nets of the paths under the setup or hold margin: the nets that
 # the outputs on each path drive, clock nets aside.
-proc worst_slack {kind} {
-  set path [lindex [find_timing_paths -path_delay $kind -sort_by_slack] 0]
-  return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
-}
 proc path_nets {kind margin args} {
   set paths [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 \
     -sort_by_slack -slack_max $margin {*}$args]
@@ -456,8 +474,10 @@ foreach net [[ord::get_db_block] getNets] {
     lappend held $net
   }
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-if {$setup_margin ne ""} {
+if {!$size_only} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+}
+if {$setup_margin ne "" && !$size_only} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -verbose
   utl::info FLW 1016 [format "after the setup repair: worst setup %.1f ps" [worst_slack max]]
 }
