@@ -68,7 +68,7 @@ SIGNOFF_JOBS = 12
 SIGNOFF_RECORD =
 STAGE = bash scripts/stage.sh
 SLICE_SIGNED = $(BUILD)/flow/rae_slice/results/asap7/rae_slice/base
-TOP_SIGNED = $(BUILD)/flow/rae_top/results/asap7/rae_top/close2
+TOP_SIGNED = $(BUILD)/flow/rae_top/results/asap7/rae_top/close4
 SIGNOFF_PASSED = tee $(BUILD)/$(1).log | tail -n 1 | grep -q '^SIGNOFF PASS'
 SLICE_SIGNOFF = signoff run signoff/rae_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | $(call SIGNOFF_PASSED,signoff_rae_slice)
 TOP_SIGNOFF = signoff run signoff/rae_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D top_results=$(TOP_SIGNED) 2>&1 | \

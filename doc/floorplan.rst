@@ -416,7 +416,7 @@ Slice input transitions
 -----------------------
 
 A slice input's transition is set by the last repeater on the band and the
-wire from it to the pin. We hold every slice input to 250 ps at WC
+wire from it to the pin. Every slice input is held to 250 ps at WC
 (``constraints/rae_slice_input_slew.sdc``, committed). The slow view is
 written at that transition, and every view gives each input it as its
 ``max_transition``, so the top's repair treats it as the pin's limit and
@@ -549,7 +549,7 @@ start database, in which the swept cells fail ``placement`` and the new
 registers ``clock_tree`` unless the ECO's own configuration lists them under
 ``except``.
 
-We route the held nets as fixed shapes because the router's check finds
+The held nets are routed as fixed shapes because the router's check finds
 violations in the start's own wires. A detailed route over kept wires, as
 in the top's closure stage, took 50 minutes for its first iteration on the
 slice at four threads, reached 29 GB, and ended that iteration with 1,253
@@ -614,7 +614,7 @@ The check failed it on 175 endpoints (``line_pointer_array``,
 Test change
 ~~~~~~~~~~~
 
-We tried the stage on the slice with a change kept outside the repository:
+The stage was tried on the slice with a change kept outside the repository:
 the stall threshold of ``slice_credit`` lowered from four words to three,
 and a new sticky register ``drop_seen`` that ORs in each reuse drop and is
 ORed into ``stat_reuse_drop``. The comparison found two changed endpoints

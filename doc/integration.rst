@@ -4,8 +4,8 @@ Saltpond-RAE integration notes
 ``rae_top`` is a hard block of 859.248 x 248.67 um in ASAP7 that sits between
 the receive pipeline on its north edge and the host interface on its south
 edge, with APB and test on its west edge. It holds four hardened
-``rae_slice`` instances, which the NIC never connects to directly. We hand
-over the signed-off routed database of each level and, for each revision, a
+``rae_slice`` instances, which the NIC never connects to directly. The hand-off is
+the signed-off routed database of each level and, for each revision, a
 set of views that make builds from those databases. The ports, formats and
 registers are defined in the interface specification.
 
@@ -263,7 +263,7 @@ judges the boundary itself.
 
 The top's models come from ``write_timing_model`` alone, written from the
 final constraints of the flow without their driving cells, with the slice's
-models of the same revision loaded. We compared them with the routed top's
+models of the same revision loaded. They were compared with the routed top's
 own timing on top-20's database.
 
 - Input constraints equal the paths' own, without derates and at an ideal input
@@ -381,13 +381,13 @@ and ``flow/scripts/handoff_*.tcl`` hold the recipes.
    * - ``HANDOFF_SLICE_SOURCE``
      - ``build/flow/rae_slice/results/asap7/rae_slice/base``
    * - ``HANDOFF_TOP_SOURCE``
-     - ``build/flow/rae_top/results/asap7/rae_top/close2``, the closure
-       stage's second pass
+     - ``build/flow/rae_top/results/asap7/rae_top/close4``, the closure
+       stage's fourth pass
 
 For revision B, for example, ``make handoff-top HANDOFF_REVISION=B
 HANDOFF_TOP_SOURCE=<folder>``.
 
-We built revision A's views once, from slice-9's database and from
+Revision A's views were built once, from slice-9's database and from
 top-20's (``HANDOFF_TOP_SOURCE`` set to its results), because the closure
 stage's results did not exist yet. The targets ran on four threads beside a
 twelve-thread placement run.

@@ -19,7 +19,7 @@ an unmet cover or a liveness failure, or runs past the limit. It also runs
 every known failure listed below and fails unless the verifier reports that
 failure, so a check that stops firing is noticed. The known failures marked
 below run on one thread, so that the verifier reports its shortest trace in
-every run. The whole target took 13 minutes 20 seconds in our last run, on a
+every run. The whole target took 13 minutes 20 seconds in its last run, on a
 machine that was also routing, and is not part of CI. That run came before
 the two readiness failures were added, which took 2 s and 12 s on their
 own.

@@ -392,7 +392,7 @@ The patch is this:
   ``& (general_ok | at_pointer)``. ``alloc_valid`` and the miss term of
   ``admit`` gain ``& (general_ok | look_origin == 7'd0)``.
 
-We keep ``at_pointer`` out of ``alloc_valid`` on purpose. ``alloc_valid``
+``at_pointer`` is kept out of ``alloc_valid`` on purpose. ``alloc_valid``
 drives the lookup correction of every queue entry, the deepest S2 path, and
 a miss is next exactly when its origin is 0, which the look register gives
 directly. ``at_pointer`` is as deep as ``below``, which ``admit`` already

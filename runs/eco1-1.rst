@@ -128,3 +128,62 @@ own, the check over the whole change took 44 GB and was killed by the
 kernel, so it now runs on 50 um tiles on four threads (about 14 GB and 75
 s a tile). That route was running when the session stopped, and eco1-1 has
 no passing sign-off.
+
+Second route, with the router's check in tiles
+----------------------------------------------
+
+``make eco-slice`` (commit 752f2eb) routed the change again from the
+edited database, which had not changed. The check ran on 6 to 11 tiles
+of 50 um, 393 to 505 s and 14.6 to 14.9 GB each time, and every attempt
+left violations between the change and held wires, all of the router's
+corner-spacing rule, which it does not apply against the held (special)
+wires while it routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - nets routed
+     - route
+     - violations touching the change
+     - held nets released for the next
+   * - 1
+     - the change's
+     - 617 s, 10.5 GB
+     - 24
+     - 21
+   * - 2
+     - + 21
+     - 565 s, 12.5 GB
+     - 12
+     - 12
+   * - 3
+     - + 12
+     - 667 s, 12.7 GB
+     - 10
+     - 10
+   * - 4
+     - 78 in all
+     - 523 s, 12.8 GB
+     - 5
+     - 5, and 1,337 more (below)
+   * - 5
+     - about 1,420
+     - 2,377 s, 19.1 GB
+     - 436
+     - 18,563 (not routed)
+
+From the third attempt on, one routed net (``u_pick/net6888``) met a
+different held net each time. For the fifth attempt the check released,
+besides the held nets that a violation names, every signal net on a cell
+within 3 um of one (a change that was never committed), so that the router would place
+those wires together. That made it worse: 436 violations, all at the edge
+of the released area. The neighbour release was taken back, the release
+list cut back to the 43 nets of the first three attempts, and the route
+stopped. The fifth attempt's time includes 22 minutes for which it was
+held stopped (SIGSTOP) while the top's closure route (28 GB) peaked beside
+it; the two did not fit in the machine's memory together.
+
+The release of the named held nets alone went 24, 12, 10, 5 over four
+attempts. eco1-1 has no passing sign-off; rows ``rae_slice_eco1:routing``
+and ``rae_slice_eco1:drc`` stay in ``signoff/pending``.

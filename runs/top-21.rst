@@ -246,6 +246,70 @@ worse by the repair itself, which took the APB request path from +14.6 ps
 in the final stage before closure to -84.7 ps. The best routed result is
 the second pass (``close2``): setup -69.1 ps at WC, hold -4.1 ps at BC.
 
+Sizing on the extracted wires
+-----------------------------
+
+The fifth attempt, a third pass from ``close2``'s result (folder ``close3``,
+commit bb37b4e's scripts; the earlier third-pass trial above, stopped
+before its route, had used the same folder), inserts nothing for setup or
+slew (``RAE_CLOSE_SIZE_ONLY``, ``flow/scripts/close_sizing.tcl``). Two
+findings on ``close2`` led to it:
+
+- ``replace_cell`` keeps the extracted parasitics of a cell's nets. On the
+  APB request path, seven buffers resized that way took the path from
+  -69.1 ps to +2.4 ps at WC with every net's capacitance as extracted, where
+  the resizer's own repair re-estimates every net that it touches.
+- The tag registers of ``u_steer`` into ``u_slice3`` (-37.5 ps) had every
+  cell on their paths SLVT and sized already. Their leaves, on the west
+  half of the east clock's tree, reached them 830 to 855 ps after the clock
+  at WC, where leaves of the east half 10 to 40 um away reached theirs at
+  762 to 775 ps, and they had 570 ps or more of setup slack at their D
+  pins. A move to the parent net instead was ruled out: its pins see 150
+  to 180 ps of slew at TC against sign-off's 60 ps at clock pins.
+
+So the pass moves each register that launches into a slice under the
+10 ps setup margin (5 ps of shift or more needed) to the latest leaf of its
+own clock gate within 40 um that gives the shift, at most four per leaf;
+then sizes every cell on the paths under the margin, keeping a size when it
+lowers the sum of the shortfalls and leaves hold, slew and capacitance no
+worse; then sizes the drivers of pins over 90% of their slew limit; and
+then repairs hold to 5 ps, which inserts cells only on short scan paths.
+
+Its edit: 16 registers moved (13 tag registers by 18 to 80 ps at WC), 21
+cells resized for setup and 6 for slew, 12 hold cells; setup +7.8 ps at WC
+on the extraction, hold +13.0 / +9.8 / +5.0 ps at WC / TC / BC; 79 nets
+routed again with the 442 scan-enable nets. The edit took about 10
+minutes. The route was clean in 35 minutes (10,034 violations after the
+first pass, then 953, 350, 47, 2, 0), 27.8 GB at its peak, and the final
+stage took 14 minutes. The final stage read setup -7.9 ps at WC before and
+after its mend (no swap left to make), hold +13.3 / +9.8 / +4.8 ps at WC /
+TC / BC after 8 swaps, no pin over its slew limit, clock-pin slew at TC
+59.8 ps at worst (``close_port_delay40663_net``, made by the second pass).
+
+The APB request path went from -69.1 ps to +106.5 ps
+(``response_rdata[6]`` at +12.5 ps is now the worst of the group). Four
+tag registers into ``u_slice3`` stayed short: ``east_tag[43]`` -7.9 ps,
+``[45]`` -4.2, ``[39]`` -3.0, ``[58]`` -2.4. Each had been moved by the
+shift needed alone, 18 to 22 ps, onto ``clknet_leaf_27``, and the route of
+that leaf with four more registers on it took up to 15.7 ps back.
+
+Fourth pass
+-----------
+
+The fourth pass (``close4``) runs the same stage on ``close3``'s result,
+with a cushion of 15 ps on each register move (``RAE_CLOSE_RETAP_CUSHION``).
+Its first run moved the four short registers by 58 to 60 ps, all onto
+``clknet_leaf_24_u_steer/east_clk``, which ``close3`` had already given four
+more; the edit read setup +6.0 ps at WC, and the final stage +6.0 ps, hold
++5.0 ps at BC, but clock-pin slew at TC of 68.0 ps on that leaf, now with
+28 registers (``u_steer/east_tag[38]``, 37 um from the leaf's buffer),
+against sign-off's 60 ps. Sign-off's figure on ``close2`` had matched the
+final stage's to 0.1 ps (59.4 ps). The rule was then changed to take a leaf
+only while it has fewer than 24 register clock pins (the tree step builds
+leaves of at most 20), and the pass was run again from ``close3``: the four
+registers went to three leaves, 70 to 76 ps earlier at WC; 8 cells resized,
+4 hold cells; setup +6.0 ps at WC on the extraction.
+
 Sign-off of the second pass
 ---------------------------
 

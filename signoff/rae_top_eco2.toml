@@ -9,7 +9,7 @@ design = "designs/rae_top_eco2.json"
 [vars]
 slice_views = "build/flow/rae_slice/results/asap7/rae_slice/eco1"
 slice_gds = "build/flow/rae_slice/results/asap7/rae_slice/eco1/6_final.gds"
-start = "build/flow/rae_top/results/asap7/rae_top/close2"
+start = "build/flow/rae_top/results/asap7/rae_top/close4"
 top_results = "build/flow/rae_top/results/asap7/rae_top/eco2"
 
 [[macro]]

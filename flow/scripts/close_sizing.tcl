@@ -326,9 +326,11 @@ proc size_for_slew {share margin} {
 # to 775 ps, and they had 570 ps or more of setup slack at their D pins.
 # The leaf taken is the latest one that still gives the shift needed and
 # the cushion (so that hold loses no more than it must), within 40 um, with
-# at most four
-# registers added to it, and only for a shift of 5 ps or more; the sizing
-# below takes the rest. The scan outputs' hold, which the earlier launch
+# fewer than 24 register clock pins on it, and only for a shift of 5 ps or
+# more; the sizing below takes the rest. The tree step builds leaves of at
+# most 20 registers: close3's clknet_leaf_24_u_steer/east_clk with 24 read
+# 52.6 ps of clock-pin slew at TC, and close4's first run, which allowed four
+# more a pass, put 28 on it and read 68.0 ps against sign-off's 60 ps. The scan outputs' hold, which the earlier launch
 # shortens, is left to the hold repair. Needs clock_gate (top_close.tcl).
 # The cushion: close3 of top-21 moved registers by the shift needed alone,
 # and its route then took 15.7 ps from the worst of them (u_steer/east_tag[43]
@@ -378,6 +380,7 @@ proc retap_slice_launchers {margin spare {cushion 0.0}} {
     }
     set entry [dict get $leaves $name]
     lset entry 3 [expr {max([lindex $entry 3], [get_property $pin arrival_max_rise])}]
+    lset entry 4 [expr {[lindex $entry 4] + 1}]
     dict set leaves $name $entry
   }
   set moved {}
@@ -411,7 +414,8 @@ proc retap_slice_launchers {margin spare {cushion 0.0}} {
     set best_arrival -1e9
     dict for {leaf entry} $leaves {
       lassign $entry leaf_gate leaf_x leaf_y leaf_arrival added
-      if {$leaf eq $own || $leaf_gate ne $gate || $added >= 4
+      # added: the leaf's register clock pins
+      if {$leaf eq $own || $leaf_gate ne $gate || $added >= 24
           || abs($leaf_x - $x) + abs($leaf_y - $y) > 40.0
           || $leaf_arrival > $arrival - $need - $cushion || $leaf_arrival <= $best_arrival} {
         continue
