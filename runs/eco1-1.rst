@@ -187,3 +187,9 @@ it; the two did not fit in the machine's memory together.
 The release of the named held nets alone went 24, 12, 10, 5 over four
 attempts. eco1-1 has no passing sign-off; rows ``rae_slice_eco1:routing``
 and ``rae_slice_eco1:drc`` stay in ``signoff/pending``.
+
+A route of the change with the 48 released nets was started once more
+while the top's sign-off ran, behind a start gate of 34 GB free. Its first
+attempt left 8 violations (5 held nets named); its second was killed by
+the kernel's OOM killer at 13.3 GB, when the sign-off's sessions had grown
+beside it. The gate is checked only when an attempt starts.

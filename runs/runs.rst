@@ -334,6 +334,16 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      - none
      - 0 router violations (both passes)
      - 154,846 with the slices (73% of the core)
+   * - top-21, sizing passes
+     - ``rae_top``
+     - bb37b4e (third pass ``close3``), 217d523 (fourth pass ``close4``), on ``close2``; RTL f5fc465
+     - routed, GDS, whole sign-off of ``close4`` with ``--record`` (**SIGNOFF PASS**, 29 passed)
+     - -7.9 ``close3``, final report; +5.9 ``close4``, sign-off, SS (flat timing +12.6)
+     - 0
+     - +4.8 at FF, sign-off (flat timing +0.5, under 6 ps at the boundary)
+     - none
+     - 0 router violations (both passes)
+     - 9,377.4 of the top's own cells
    * - eco1-1
      - ``rae_slice`` (revision B)
      - ECO 1 as hand-written edits on slice-9's routed database (6717a57 route; the route's check in a session of its own, a07d07b, not finished), RTL f5fc465 with ``eco/eco1_slice.patch``
@@ -357,5 +367,6 @@ Records: ``slice-2.rst``, ``slice-6.rst``, ``slice-7.rst``, ``top-4.rst``,
 ``top-13.rst``, ``top-14.rst`` (with its own checks), ``top-15.rst``,
 ``top-16.rst``, ``top-17.rst``, ``top-18.rst``, ``top-19.rst`` and
 ``top-20.rst`` (with its own checks), ``top-21.rst`` (the flow in one
-pass, with four closure attempts) and ``eco1-1.rst`` (ECO 1 on slice-9).
-``top21_route.png`` is top-21's second closure pass routed.
+pass, with its closure attempts) and ``eco1-1.rst`` (ECO 1 on slice-9).
+``top21_route.png`` and ``top21_close4_route.png`` are top-21's second and
+fourth closure passes routed.

@@ -13,16 +13,16 @@ rae_slice,synth_cells,65610
 rae_slice,timed_endpoints,73758
 rae_slice,wire_length_um,582167
 rae_top,bench_fragments_per_kcycle,1000
-rae_top,cell_area_um2,9855.6
+rae_top,cell_area_um2,9377.36
 rae_top,core_area_um2,211174
 rae_top,die_area_um2,213669
 rae_top,excepted_endpoints,686
 rae_top,exceptions,10
-rae_top,hold_slack_ns,0.005458
+rae_top,hold_slack_ns,0.004819
 rae_top,max_delays_ns,1.111
 rae_top,period_ns,1.111
-rae_top,power_mw,218.303
-rae_top,setup_slack_ns,0.001771
+rae_top,power_mw,218.288
+rae_top,setup_slack_ns,0.005925
 rae_top,synth_cells,31394
 rae_top,timed_endpoints,60232
-rae_top,wire_length_um,1.28065e+06
+rae_top,wire_length_um,1.26377e+06

@@ -310,6 +310,71 @@ leaves of at most 20), and the pass was run again from ``close3``: the four
 registers went to three leaves, 70 to 76 ps earlier at WC; 8 cells resized,
 4 hold cells; setup +6.0 ps at WC on the extraction.
 
+Final stage of the fourth pass: setup +5.9 ps at WC, hold +13.0 / +9.8 /
++4.8 ps at WC / TC / BC after 2 threshold swaps for hold, no pin over its
+slew limit, clock-pin slew at TC 59.8 ps at worst (``close4`` did not touch
+that net). The edit took about 5 minutes, the route was clean in 30 minutes
+(8,608 violations after the first pass, then 895, 349, 26, 0), and the
+final stage took 15.
+
+Sign-off of the fourth pass
+---------------------------
+
+``signoff run signoff/rae_top.toml -j 10 --record -D
+top_results=build/flow/rae_top/results/asap7/rae_top/close4`` (scripts of
+commit 217d523), 71 minutes: **SIGNOFF PASS**, 29 passed; not applicable:
+frozen, antenna, rebuilt, faults, record (14 figures written to
+``runs/signoff.csv``). A first start of it failed ``slack`` and
+``electrical`` only because nothing failed under their pending rows any
+more; it was stopped, the rows ``rae_top:slack``, ``rae_top:electrical``
+and ``rae_top:record`` were removed, and the run was started again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``close4``
+   * - setup at SS, func / shift
+     - +5.9 / +12.6 ps
+   * - hold at SS / TT / FF
+     - +13.0 / +9.6 / +4.8 ps
+   * - clock-pin slew at TT, worst
+     - 59.8 ps (limit 60)
+   * - clock latency, skew
+     - 692.3 ps, 254.2 ps
+   * - cell area (top's own cells)
+     - 9,377.4 um2
+   * - wire length
+     - 1,263,771 um
+   * - power
+     - 218.3 mW (192.0 mW of it the slices and RAMs)
+
+Own checks on ``close4`` with slice-9: scan flush passed (21 top chains,
+4 slice chains), four-state reset passed, SLVT share 1.16% at the top and
+1.75% over the block, IR split 2.41% on VDD and 2.65% on VSS together
+(2.30% at the top), floorplan checks passed (channels 10.368 um, slice
+starting utilization 46.3%). Flat timing (``make flat-timing``, 9 minutes)
+failed on the boundary margin only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+     - hold out of the slices (0 / 1 / 2 / 3)
+   * - func, SS
+     - +12.6 ps
+     - +1.1 ps
+     - +9.1 / +1.1 / +4.7 / +2.4 ps
+   * - func, FF
+     - +259.9 ps
+     - +0.5 ps
+     - +2.7 / +0.5 / +10.2 / +7.7 ps
+
+Shift mode reads the same hold figures. The plan keeps 6 ps at the slice
+boundary; every slice is under it at some corner.
+
 Sign-off of the second pass
 ---------------------------
 

@@ -2,41 +2,42 @@
 
 Saltpond-RAE is the deterministic remote-accumulate engine of the NIC, in ASAP7 at 900 MHz. It takes 512-bit accumulate fragments from the fabric port, checks each origin's sequence, parks fragments in four hardened slices until their origin is next in canonical order for their line, adds them in binary32 with round to nearest even, and writes each completed 64-byte line to the host interface. Every line is summed in ascending origin order, so results are bitwise identical for any arrival order.
 
-![Top routed](runs/top20_route.png)
+![Top routed](runs/top21_close4_route.png)
 
-The routed top of run top-20 (the flow's own routing image): four slices on the south edge, the band with the spine over them, and the centre gap with the table RAMs and the ingress, check, merge and APB logic.
+The routed top of run top-21 after its fourth closure pass, `close4` (the flow's own routing image): four slices on the south edge, the band with the spine over them, and the centre gap with the table RAMs and the ingress, check, merge and APB logic.
 
 ## Targets and results
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
 | core clock, slice, SS with 5% OCV | setup and hold WNS 0 | setup +11.7 ps, hold +1.7 ps at FF | slice-9, commit 23dffb9; its sign-off run again with the locked die-area goals, SIGNOFF PASS |
-| core clock, top, SS with 5% OCV | setup and hold WNS 0 | setup +1.8 ps in func, +20.1 ps in shift; hold +13.1 ps at SS, +5.5 ps at FF | top-20, commit b2a0508, SIGNOFF PASS |
-| flat timing of the block | WNS 0; 6 ps of hold at the slice boundary | setup +19.9 ps at SS; hold +10.3 ps at SS, +0.3 ps at FF out of `u_slice1` (under 6 ps) | top-20 with slice-9, commit bd4fe38 (`make flat-timing`) |
+| core clock, top, SS with 5% OCV | setup and hold WNS 0 | setup +5.9 ps in func, +12.6 ps in shift; hold +13.0 ps at SS, +4.8 ps at FF | top-21 `close4` (make-built, scripts of commit 217d523), SIGNOFF PASS, recorded |
+| flat timing of the block | WNS 0; 6 ps of hold at the slice boundary | setup +12.6 ps at SS; hold +1.1 ps at SS, +0.5 ps at FF, both out of `u_slice1` (under 6 ps; four slices under it at some corner) | top-21 `close4` with slice-9 (`make flat-timing`) |
 | throughput at 4 lanes | 1,000 fragments per kcycle | 1,000 | sign-off bench, slice-9 and top-20 |
 | in-order latency | 18 cycles | 18 | bench `pipeline`, commit 1d02dc1 |
-| SLVT share | at most 28% of cells | slice 1.85%, top 0.82%, block 1.69% | slice-9, top-20 (`make slvt-share`) |
-| static IR drop | 0.5% slice, 2.5% top, 3% together | 0.38% slice, 2.30% top; 2.41% on VDD and 2.65% on VSS together | slice-9, top-20 (`make ir-split`) |
+| SLVT share | at most 28% of cells | slice 1.85%, top 1.16%, block 1.75% | slice-9, top-21 `close4` (`make slvt-share`) |
+| static IR drop | 0.5% slice, 2.5% top, 3% together | 0.38% slice, 2.30% top; 2.41% on VDD and 2.65% on VSS together | slice-9, top-21 `close4` (`make ir-split`) |
 | slice starting utilization | 46% | 46.3% | slice-9, final database (`make check-slice-floorplan`) |
-| top channels | at most 12 um | 10.368 um | top-20, final database (`make check-top-floorplan`) |
-| die area | slice 36,080 um2, top 213,670 um2 | 36,079 um2, 213,669 um2 | slice-9, top-20, sign-off |
+| top channels | at most 12 um | 10.368 um | top-21 `close4`, final database (`make check-final-floorplan`) |
+| die area | slice 36,080 um2, top 213,670 um2 | 36,079 um2, 213,669 um2 | slice-9, top-21 `close4`, sign-off |
 | RTL coverage | 90% lines and branches | slice 100% and 100%, top 100% and 99.7% | sign-off coverage, commit 1d02dc1 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 97% and 95%, slice 93% and 95% | sign-off mutants, commit 1d02dc1 |
-| scan chains flush | every chain | 4 slice chains, 21 top chains | slice-8, top-20 (`make scan-flush`) |
+| scan chains flush | every chain | 4 slice chains, 21 top chains | slice-9, top-21 `close4` (`make scan-flush`) |
 | no control output unknown after reset | none | none, both levels | commit 1d02dc1 (`make reset-four-state`) |
-| power | about 175 mW for the block | 218.3 mW, 192.0 mW of it the slices and RAMs (estimate: RAMs typical-only) | top-20, sign-off |
+| power | about 175 mW for the block | 218.3 mW, 192.0 mW of it the slices and RAMs (estimate: RAMs typical-only) | top-21 `close4`, sign-off |
 | slice cells | 28,000 (estimate) | 65,610 after synthesis, 82,653 placed | slice-8 |
 
 ## Status
 
-Signed off: `signoff/rae_slice.toml` (slice-9: **SIGNOFF PASS**, 29 passed) and `signoff/rae_top.toml` (top-20: **SIGNOFF PASS**, 29 passed). top-20 is top-10 carried through six ECO rounds in variant folders, so the block is not signed off as make builds it. Open, in `signoff/pending`:
+Signed off: `signoff/rae_slice.toml` (slice-9: **SIGNOFF PASS**, 29 passed) and `signoff/rae_top.toml` on the make-built top, run top-21's fourth closure pass `close4` (**SIGNOFF PASS**, 29 passed, recorded in runs/signoff.csv). `close4` was built by the flow's make targets from synthesis, but its four closure passes ran one at a time, with the scripts of four commits (7e871ef, be89e29, bb37b4e, 217d523), so `make signoff-base` has still not run from a clean checkout to its end. The earlier top-20, signed off after six hand ECO rounds, is superseded. The scan flush, four-state reset, SLVT share, IR split and floorplan checks pass on `close4` and slice-9. Open, in `signoff/pending`:
 
-- `make signoff-base` has not run from a clean checkout to its end.
-- The make-built top misses timing. Run top-21 (runs/top-21.rst) built the top from synthesis with the one-pass flow, then ran four closure attempts. The best, the closure's second pass (`close2`), was signed off without `--record` (commit be89e29's flow on 7e871ef's first pass): setup -69.1 ps at SS on the APB request path into `u_regs`, hold -4.1 ps at FF on one scan path, and two pins over their slew limit. Every other check passed. On all four attempts the closure's own repair made setup worse: it judged new nets on placement estimates, and they were routed again over the kept wires with detours.
-- Revision B: eco1-1 failed `routing` and `drc` on 24 spacing violations to held wires, and ECO 2 is not routed (rows `rae_slice_eco1:*` and `revision_b`).
-- Flat hold at FF out of `u_slice1` is +0.3 ps on top-20 and +0.6 ps on top-21's `close2`, under the plan's 6 ps at the slice boundary, so `make flat-timing` fails there.
+- `make signoff-base` has not run whole from a clean checkout (a whole base run is estimated at more than one session).
+- Flat timing meets WNS 0 (setup +12.6 ps, hold +0.5 ps at FF), but boundary hold is under the plan's 6 ps out of every slice at some corner (+0.5 ps out of `u_slice1` at FF), so `make flat-timing` fails.
+- Revision B: ECO 1 (eco1-1) has no passing sign-off; its route over held wires leaves corner-spacing violations to them (24, 12, 10, 5 over four attempts; runs/eco1-1.rst). ECO 2 is not routed; its start is now `close4`.
 
-Revision B (ECO 1 in the slice, ECO 2 in the top) is specified, model-checked, reviewed (doc/design_review.rst, rows B1 to B7) and written as patches in `eco/`. Run eco1-1 (runs/eco1-1.rst) made ECO 1 on slice-9's routed database with hand-written cell edits (`eco/eco1_slice.tcl`, 14 cells added, 2 removed, none moved), which the stage proves endpoint by endpoint against the patched netlist. Its setup is +7.3 ps at WC after threshold swaps in place. Its sign-off found 24 router violations (corner spacing and end of line) between the change and held wires, which the ECO route's own check had not seen, so the router's check now runs on the written database, in tiles. eco1-1's route with that check was stopped at the session's end, and it has no passing sign-off. ECO 2 was edited onto top-21's `close2` (121 cells added, 59 swept) and has not been routed. Revision B's sign-off and release 1.0 are open. The hand-off views (`make handoff-slice handoff-top`) were built once from slice-9 and top-20.
+The top's closure (runs/top-21.rst) took five attempts. The first two repaired on placement estimates and ended at -84.7 and -69.1 ps, since their new nets were routed again over the kept wires with detours. The third and fourth passes insert nothing for setup or slew. They move registers that launch into a slice onto an earlier leaf of their own clock gate nearby, and size cells on the extracted wires, which `replace_cell` keeps. They took setup to -7.9 and then +5.9 ps.
+
+Revision B (ECO 1 in the slice, ECO 2 in the top) is specified, model-checked, reviewed (doc/design_review.rst, rows B1 to B7) and written as patches in `eco/`. Run eco1-1 (runs/eco1-1.rst) made ECO 1 on slice-9's routed database with hand-written cell edits (`eco/eco1_slice.tcl`, 14 cells added, 2 removed, none moved), which the stage proves endpoint by endpoint against the patched netlist. Its setup is +7.3 ps at WC after threshold swaps in place. Revision B's sign-off and release 1.0 are open. The hand-off views (`make handoff-slice handoff-top`) were built once from slice-9 and top-20, not yet from `close4`.
 
 The RTL of revision A is frozen at commit f5fc465. The outlines are locked: slice die 190.08 x 189.81 um, core 187.92 x 187.65 um at 46% starting utilization; top die 859.248 x 248.67 um (3.5:1). `LANES` is 4.
 
@@ -50,8 +51,8 @@ make signoff          # both levels to GDS and views, whole sign-off, own checks
 make model            # the Murphi models (about 8 minutes)
 ```
 
-`make signoff` runs `signoff-base` and then `signoff-revb`. `signoff-base` builds the slice to GDS and views and signs it off beside the top's build up to global route. It then takes the top through its closure stage (two passes) and signs it off, and runs the own checks: scan flush, four-state reset, SLVT share, IR split, flat timing with clock arrivals, and floorplan checks on the final databases. `signoff-revb` starts from revision A's build folder. It makes ECO 1 on the routed slice (`make eco-slice`) and signs it off, makes ECO 2 on the closed top with those views (`make eco-top`) and signs it off, then runs the scan flush, SLVT share and flat timing on revision B. A run stopped part-way goes on from its last finished stage. Every flow stage runs on 12 threads.
+`make signoff` runs `signoff-base` and then `signoff-revb`. `signoff-base` builds the slice to GDS and views and signs it off beside the top's build up to global route. It then takes the top through its closure stage (four passes) and signs it off, and runs the own checks: scan flush, four-state reset, SLVT share, IR split, flat timing with clock arrivals, and floorplan checks on the final databases. `signoff-revb` starts from revision A's build folder. It makes ECO 1 on the routed slice (`make eco-slice`) and signs it off, makes ECO 2 on the closed top with those views (`make eco-top`) and signs it off, then runs the scan flush, SLVT share and flat timing on revision B. A run stopped part-way goes on from its last finished stage. Every flow stage runs on 12 threads.
 
-CI (`bash .ci/run`) runs, in parallel: the binary32 adder unit test and `signoff run --only lock,design,bench,coverage,mutants` on both levels; revision B's patched copy (`make eco-tree`) and `signoff run --only lock,design,bench` on `signoff/rae_slice_eco1.toml` and `signoff/rae_top_eco2.toml`; and the slice flow through global placement with its checks, then `signoff run --early` on both levels. On a clean clone of commit 54d7e38 it gave 4 passed, 0 failed in about 22 minutes, beside the closure stage and a slice sign-off.
+CI (`bash .ci/run`) runs, in parallel: the binary32 adder unit test and `signoff run --only lock,design,bench,coverage,mutants` on both levels; revision B's patched copy (`make eco-tree`) and `signoff run --only lock,design,bench` on `signoff/rae_slice_eco1.toml` and `signoff/rae_top_eco2.toml`; and the slice flow through global placement with its checks, then `signoff run --early` on both levels. On a clean clone of commit 217d523 it gave 4 passed, 0 failed in about 18 minutes, beside the closure's fourth pass.
 
 Documents: `doc/plan.rst` (architecture, clocking, power, test, the ECOs), `doc/interface.rst` (the specification, revision B included), `doc/integration.rst` (integration notes), `doc/floorplan.rst`, `doc/slice.rst` and `doc/top.rst` (microarchitecture), `doc/models.rst`, `doc/verification.rst`, `doc/design_review.rst`, and `runs/` (the run table and records).
