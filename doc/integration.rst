@@ -390,7 +390,9 @@ HANDOFF_TOP_SOURCE=<folder>``.
 Revision A's views were built once, from slice-9's database and from
 top-20's (``HANDOFF_TOP_SOURCE`` set to its results), because the closure
 stage's results did not exist yet. The targets ran on four threads beside a
-twelve-thread placement run.
+twelve-thread placement run. ``handoff-top`` was later built from
+``close4``, the signed-off top (391 s, 2.9 GB); the checks below are those
+read on top-20's views and were not repeated on ``close4``'s.
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,7 @@ Signed off: `signoff/rae_slice.toml` (slice-9: **SIGNOFF PASS**, 29 passed) and 
 
 The top's closure (runs/top-21.rst) took five attempts. The first two repaired on placement estimates and ended at -84.7 and -69.1 ps, since their new nets were routed again over the kept wires with detours. The third and fourth passes insert nothing for setup or slew. They move registers that launch into a slice onto an earlier leaf of their own clock gate nearby, and size cells on the extracted wires, which `replace_cell` keeps. They took setup to -7.9 and then +5.9 ps.
 
-Revision B (ECO 1 in the slice, ECO 2 in the top) is specified, model-checked, reviewed (doc/design_review.rst, rows B1 to B7) and written as patches in `eco/`. Run eco1-1 (runs/eco1-1.rst) made ECO 1 on slice-9's routed database with hand-written cell edits (`eco/eco1_slice.tcl`, 14 cells added, 2 removed, none moved), which the stage proves endpoint by endpoint against the patched netlist. Its setup is +7.3 ps at WC after threshold swaps in place. Revision B's sign-off and release 1.0 are open. The hand-off views (`make handoff-slice handoff-top`) were built once from slice-9 and top-20, not yet from `close4`.
+Revision B (ECO 1 in the slice, ECO 2 in the top) is specified, model-checked, reviewed (doc/design_review.rst, rows B1 to B7) and written as patches in `eco/`. Run eco1-1 (runs/eco1-1.rst) made ECO 1 on slice-9's routed database with hand-written cell edits (`eco/eco1_slice.tcl`, 14 cells added, 2 removed, none moved), which the stage proves endpoint by endpoint against the patched netlist. Its setup is +7.3 ps at WC after threshold swaps in place. Revision B's sign-off and release 1.0 are open. The hand-off views were built from slice-9 (`make -f flow/flow.mk handoff-slice`) and, for the top, from `close4` (`handoff-top`, 6.5 minutes, 2.9 GB); the checks on the views in doc/integration.rst were read on top-20's and not repeated on `close4`'s.
 
 The RTL of revision A is frozen at commit f5fc465. The outlines are locked: slice die 190.08 x 189.81 um, core 187.92 x 187.65 um at 46% starting utilization; top die 859.248 x 248.67 um (3.5:1). `LANES` is 4.
 
@@ -53,6 +53,6 @@ make model            # the Murphi models (about 8 minutes)
 
 `make signoff` runs `signoff-base` and then `signoff-revb`. `signoff-base` builds the slice to GDS and views and signs it off beside the top's build up to global route. It then takes the top through its closure stage (four passes) and signs it off, and runs the own checks: scan flush, four-state reset, SLVT share, IR split, flat timing with clock arrivals, and floorplan checks on the final databases. `signoff-revb` starts from revision A's build folder. It makes ECO 1 on the routed slice (`make eco-slice`) and signs it off, makes ECO 2 on the closed top with those views (`make eco-top`) and signs it off, then runs the scan flush, SLVT share and flat timing on revision B. A run stopped part-way goes on from its last finished stage. Every flow stage runs on 12 threads.
 
-CI (`bash .ci/run`) runs, in parallel: the binary32 adder unit test and `signoff run --only lock,design,bench,coverage,mutants` on both levels; revision B's patched copy (`make eco-tree`) and `signoff run --only lock,design,bench` on `signoff/rae_slice_eco1.toml` and `signoff/rae_top_eco2.toml`; and the slice flow through global placement with its checks, then `signoff run --early` on both levels. On a clean clone of commit 217d523 it gave 4 passed, 0 failed in about 18 minutes, beside the closure's fourth pass.
+CI (`bash .ci/run`) runs, in parallel: the binary32 adder unit test and `signoff run --only lock,design,bench,coverage,mutants` on both levels; revision B's patched copy (`make eco-tree`) and `signoff run --only lock,design,bench` on `signoff/rae_slice_eco1.toml` and `signoff/rae_top_eco2.toml`; and the slice flow through global placement with its checks, then `signoff run --early` on both levels. On a clean clone of commit 3e22555 it gave 4 passed, 0 failed in about 14 minutes, beside the top's hand-off build.
 
 Documents: `doc/plan.rst` (architecture, clocking, power, test, the ECOs), `doc/interface.rst` (the specification, revision B included), `doc/integration.rst` (integration notes), `doc/floorplan.rst`, `doc/slice.rst` and `doc/top.rst` (microarchitecture), `doc/models.rst`, `doc/verification.rst`, `doc/design_review.rst`, and `runs/` (the run table and records).
