@@ -111,7 +111,8 @@ eco-edit: eco-compare
 	$(call eco_restart,$(ECO_RESULTS)/6_0_eco_edit.odb,$(ECO_RESULTS)/6_0_eco_compare.json $(ECO_START)/6_final.odb \
 	  $(ECO_SCRIPTS)/eco_edit.tcl $(addprefix $(RAE_ROOT)/scripts/,eco_patch.py eco_check.py eco_netlist.py) $(ECO_SCRIPT))
 	test -f $(ECO_RESULTS)/6_0_eco_edit.odb || { \
-	  rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_access.txt $(ECO_RESULTS)/6_0_eco_release.txt && \
+	  rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_access.txt $(ECO_RESULTS)/6_0_eco_keepout.txt \
+	    $(ECO_RESULTS)/6_0_eco_release.txt && \
 	  cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb && \
 	  cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_0_eco_in.sdc && \
 	  cp $(ECO_START)/6_final.spef $(ECO_RESULTS)/6_0_eco_in.spef && \
@@ -124,12 +125,13 @@ eco-edit: eco-compare
 # INCREMENTAL ROUTE
 # Only the touched nets are routed; every other wire is held (eco_route.tcl).
 # A route that stops on a pin without an access point (DRT-1231) starts again
-# with that pin's net routed too, as the top's closure stage does, and so does
-# one that leaves violations between the change and held wires, with those
-# held nets routed too. Each attempt waits until the machine has the memory
-# for it.
+# with that pin's net routed too, as the top's closure stage does. One that
+# leaves violations between the change and held wires starts again with a
+# routing blockage at each (eco_route.tcl, KEEP-OUTS), which the router keeps
+# its wires from while the held wires stay. Each attempt waits until the
+# machine has the memory for it.
 eco-route: eco-edit
-	$(call eco_restart,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_SCRIPTS)/eco_route.tcl $(ECO_SCRIPTS)/eco_route_check.tcl $(ECO_SCRIPTS)/eco_pin_access.tcl $(ECO_RESULTS)/6_0_eco_edit.odb)
+	$(call eco_restart,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_SCRIPTS)/eco_route.tcl $(ECO_SCRIPTS)/eco_route_check.tcl $(ECO_SCRIPTS)/eco_violations.tcl $(ECO_SCRIPTS)/eco_pin_access.tcl $(ECO_RESULTS)/6_0_eco_edit.odb)
 	if [ ! -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
 	  for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	    while [ $$(free -g | awk '/^Mem:/ {print $$7}') -lt $(ECO_ROUTE_MEMORY) ]; do \
@@ -145,9 +147,9 @@ eco-route: eco-edit
 	      && test -f $(ECO_RESULTS)/6_1_fill.odb && break; \
 	    pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
 	      $(ECO_LOGS)/6_0_eco_route_$$attempt.log | sort -u); \
-	    released=$$(cat $(ECO_LOGS)/6_0_eco_route_$$attempt.log $(ECO_LOGS)/6_0_eco_route_check_$$attempt.log \
+	    violations=$$(cat $(ECO_LOGS)/6_0_eco_route_$$attempt.log $(ECO_LOGS)/6_0_eco_route_check_$$attempt.log \
 	      2>/dev/null | grep -c 'ERROR FLW-1207'); \
-	    if { [ -z "$$pins" ] && [ "$$released" = 0 ]; } || [ $$attempt = $(ECO_ROUTE_ATTEMPTS) ]; then exit 1; fi; \
+	    if { [ -z "$$pins" ] && [ "$$violations" = 0 ]; } || [ $$attempt = $(ECO_ROUTE_ATTEMPTS) ]; then exit 1; fi; \
 	    if [ -n "$$pins" ]; then \
 	      echo "route attempt $$attempt stopped on DRT-1231 at $$pins"; \
 	      echo "$$pins" >> $(ECO_RESULTS)/6_0_eco_access.txt; \

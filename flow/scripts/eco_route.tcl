@@ -34,20 +34,59 @@ foreach name [split [string trim [read $handle]] "\n"] {
   dict set routed $name 1
 }
 close $handle
-# Held nets that an earlier attempt found in a violation with the change
-# (6_0_eco_release.txt) are routed too.
+# KEEP-OUTS
+# The router keeps its spacing to special (held) wires but not the corner
+# spacing and end-of-line keep-out, so an earlier attempt can leave such
+# violations between the change and held wires; routing those held nets
+# again only moved them onto their neighbours (eco1-1: 24, 12, 10, 5, and
+# 436 with the neighbours of each released too). Each violation that the
+# router's check found with the change (6_0_eco_keepout.txt, written by
+# eco_plan_next) becomes a routing blockage on its layer, grown by more than
+# the rules' 20 to 31 nm, so that the change routes around that corner while
+# the held wire stays. The blockages go before the database is written. A
+# short to a held net is mended the other way (below).
+set tech [[ord::get_db] getTech]
+set keepouts {}
+set keepout_file $results/6_0_eco_keepout.txt
+if {[file exists $keepout_file]} {
+  set handle [open $keepout_file]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 5} {
+      utl::error FLW 1220 "unreadable keep-out line '$line' in $keepout_file"
+    }
+    lassign $line layer_name x_min y_min x_max y_max
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 1221 "no layer $layer_name for a keep-out in $keepout_file"
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer $x_min $y_min $x_max $y_max]
+  }
+  close $handle
+}
+utl::info FLW 1222 "[llength $keepouts] keep-outs around earlier violations with held wires"
+# Held nets that an earlier attempt found shorted to the change
+# (6_0_eco_release.txt, see eco_plan_next) are routed too.
 set release_file $results/6_0_eco_release.txt
 if {[file exists $release_file]} {
   set handle [open $release_file]
   foreach name [split [string trim [read $handle]] "\n"] {
-    set net [$block findNet $name]
-    if {$name eq "" || $net eq "NULL"} {
+    if {$name eq ""} {
       continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 1225 "no net $name of an earlier short in $release_file"
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    dict set routed $name 1
+    dict set routed [$net getName] 1
   }
   close $handle
 }
@@ -149,6 +188,9 @@ detailed_route -output_drc $drc_report -droute_end_iter $::env(RAE_ECO_ROUTE_ITE
   {*}$route_args -verbose 1
 
 # RELEASE
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 set changed 0
 dict for {name figures} $held {
   set net [$block findNet $name]
@@ -168,7 +210,9 @@ if {$changed} {
 
 # VIOLATIONS
 # One between held nets alone was in the start database already, since held
-# wires are the start's; any other fails the stage.
+# wires are the start's; any other fails the stage, and the next attempt
+# routes around it (eco_plan_next).
+source $::env(RAE_SCRIPTS)/eco_violations.tcl
 set placed {}
 set handle [open $results/6_0_eco_placed.txt]
 foreach name [split [string trim [read $handle]] "\n"] {
@@ -177,49 +221,48 @@ foreach name [split [string trim [read $handle]] "\n"] {
 close $handle
 set held_names {}
 dict for {name -} $held {
-  dict set held_names [string map {\\ {}} $name] $name
+  dict set held_names [string map {\\ {}} $name] 1
 }
 set kept 0
 set new {}
-set release {}
-foreach report [list $drc_report] {
-  if {![file exists $report]} {
-    continue
+if {![file exists $drc_report]} {
+  utl::error FLW 1224 "the route wrote no violation report $drc_report"
+}
+set handle [open $drc_report]
+set text [read $handle]
+close $handle
+# A violation with one of this attempt's keep-outs is not in the layout,
+# which has none; the check in a session of its own judges the wires there.
+set blocked 0
+foreach violation [eco_read_violations $text] {
+  set ours 0
+  set keepout 0
+  foreach source [dict get $violation sources] {
+    if {[eco_keepout_source $source]} {
+      set keepout 1
+      continue
+    }
+    if {![string match net:* $source] || ![dict exists $held_names [string map {\\ {}} [string range $source 4 end]]]} {
+      set ours 1
+    }
   }
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    set ours 0
-    foreach source [split [string trim $sources]] {
-      if {![string match net:* $source] || ![dict exists $held_names [string map {\\ {}} [string range $source 4 end]]]} {
-        set ours 1
-      }
-    }
-    if {$ours} {
-      lappend new [string trim $sources]
-      foreach source [split [string trim $sources]] {
-        set name [string map {\\ {}} [string range $source 4 end]]
-        if {[string match net:* $source] && [dict exists $held_names $name]} {
-          dict set release [dict get $held_names $name] 1
-        }
-      }
-    } else {
-      incr kept
-    }
+  if {$keepout} {
+    incr blocked
+  } elseif {$ours} {
+    lappend new $violation
+  } else {
+    incr kept
   }
 }
-utl::info FLW 1206 "$kept violations between held wires alone, as in the start database; [llength $new] others"
-# The held nets in those violations are written out, so that make can start
-# the route again with them routed too.
+utl::info FLW 1206 "$kept violations between held wires alone, as in the start database; $blocked with keep-outs;\
+  [llength $new] others"
 if {[llength $new]} {
-  set handle [open $release_file a]
-  dict for {name -} $release {
-    puts $handle $name
+  set routed_names {}
+  dict for {name -} $routed {
+    dict set routed_names [string map {\\ {}} $name] 1
   }
-  close $handle
-  utl::error FLW 1207 "[llength $new] routing violations touch the change ([dict size $release] held nets in them\
-    released for the next attempt), first: [lindex $new 0] ($drc_report)"
+  lassign [eco_plan_next $results $new $routed_names] added released
+  eco_fail_violations $new $added $released $drc_report
 }
 if {![design_is_routed]} {
   utl::error FLW 1208 "the ECO route left unrouted nets"

@@ -24,33 +24,49 @@ if {![dict size $routed]} {
 # TILES
 # The check over the whole change took 44 GB on the slice and was killed;
 # over a 50 um tile it takes about 14 GB and 75 s on four threads. Every tile
-# that a routed net's pins span is checked.
+# within 2 um of a routed net's wire or pins is checked: a long net of the
+# top crosses a few tiles of its bounding box, not all of them.
 set dbu [$block getDbUnitsPerMicron]
 set tile [expr {50 * $dbu}]
 set margin [expr {2 * $dbu}]
 set tiles {}
+proc eco_check_tiles {x_min y_min x_max y_max} {
+  upvar tiles tiles tile tile margin margin
+  for {set i [expr {int(floor(($x_min - $margin) / double($tile)))}]} \
+      {$i <= int(floor(($x_max + $margin) / double($tile)))} {incr i} {
+    for {set j [expr {int(floor(($y_min - $margin) / double($tile)))}]} \
+        {$j <= int(floor(($y_max + $margin) / double($tile)))} {incr j} {
+      dict set tiles "$i $j" 1
+    }
+  }
+}
+set paths [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
 dict for {- name} $routed {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
   }
-  set x_min 1e12
-  set y_min 1e12
-  set x_max -1e12
-  set y_max -1e12
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    set x_min [expr {min($x_min, [$box xMin])}]
-    set y_min [expr {min($y_min, [$box yMin])}]
-    set x_max [expr {max($x_max, [$box xMax])}]
-    set y_max [expr {max($y_max, [$box yMax])}]
+    eco_check_tiles [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
-  if {$x_min > $x_max} {
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    eco_check_tiles [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      utl::error FLW 1219 "routed net $name has no wire"
+    }
     continue
   }
-  for {set i [expr {int(($x_min - $margin) / $tile)}]} {$i <= int(($x_max + $margin) / $tile)} {incr i} {
-    for {set j [expr {int(($y_min - $margin) / $tile)}]} {$j <= int(($y_max + $margin) / $tile)} {incr j} {
-      dict set tiles "$i $j" 1
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      eco_check_tiles [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
     }
   }
 }
@@ -75,8 +91,9 @@ foreach key [lsort [dict keys $tiles]] {
 
 # VIOLATIONS
 # One between held nets alone was in the start database already; one that
-# touches a routed net, or names no net, fails the route, and its held nets
-# are routed too in the next attempt.
+# touches a routed net, or names no net, fails the route, and the next
+# attempt routes around it (eco_plan_next).
+source $::env(RAE_SCRIPTS)/eco_violations.tcl
 set text ""
 foreach report $reports {
   set handle [open $report]
@@ -85,35 +102,23 @@ foreach report $reports {
 }
 set kept 0
 set new {}
-set release {}
-foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+foreach violation [eco_read_violations $text] {
   set ours 0
-  set held_here {}
-  foreach source [split [string trim $sources]] {
+  foreach source [dict get $violation sources] {
     set name [string map {\\ {}} [string range $source 4 end]]
     if {![string match net:* $source] || [dict exists $routed $name]} {
       set ours 1
-    } else {
-      lappend held_here [string range $source 4 end]
     }
   }
   if {$ours} {
-    lappend new [string trim $sources]
-    foreach name $held_here {
-      dict set release $name 1
-    }
+    lappend new $violation
   } else {
     incr kept
   }
 }
 utl::info FLW 1217 "router's check over the change: $kept violations between held wires alone, [llength $new] others"
 if {[llength $new]} {
-  set handle [open $results/6_0_eco_release.txt a]
-  dict for {name -} $release {
-    puts $handle $name
-  }
-  close $handle
+  lassign [eco_plan_next $results $new $routed] added released
   file delete -force $results/6_1_fill.odb
-  utl::error FLW 1207 "[llength $new] routing violations touch the change ([dict size $release] held nets in them\
-    released for the next attempt), first: [lindex $new 0]"
+  eco_fail_violations $new $added $released "router's check"
 }
