@@ -193,3 +193,78 @@ while the top's sign-off ran, behind a start gate of 34 GB free. Its first
 attempt left 8 violations (5 held nets named); its second was killed by
 the kernel's OOM killer at 13.3 GB, when the sign-off's sessions had grown
 beside it. The gate is checked only when an attempt starts.
+
+Third route, with keep-outs
+---------------------------
+
+Releasing the held nets moved each conflict onto a neighbour. The route
+stage (commit 090247c) now mends a violation with a held wire in one of two
+ways. A short to a held net is a crowded pin access: the hold term's pin
+sits between a clock leaf and ``u_lines/_12926_``, and only that net's own
+route can make room, so the held net is released and routed too. Any other
+rule with a held net (corner spacing, end-of-line keep-out) is one that the
+router does not apply against held wires. Its box, grown by 40 nm, becomes
+a routing blockage of the next attempt, and the blockages are removed
+before the database is written. The router's check now covers the 50 um
+tiles that the routed wires cross.
+
+Routed again from the edited database, which had not changed (twelve
+threads, the check on four):
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - route
+     - check
+     - violations touching the change
+     - next attempt
+   * - 1
+     - 499 s, 9.6 GB
+     - (not run: the route's own report)
+     - 1, a short between ``eco1_net_hold_admit`` and ``u_lines/_12926_``
+     - ``u_lines/_12926_`` released
+   * - 2
+     - 575 s, 10.8 GB
+     - 326 s, 14.6 GB
+     - 24 (corner spacing 17, end-of-line 7), each with a held net
+     - 24 keep-outs
+   * - 3
+     - 557 s, 10.6 GB
+     - 340 s, 14.6 GB
+     - 2, corner spacing with held nets
+     - 2 more keep-outs
+   * - 4
+     - 519 s, 10.7 GB
+     - 288 s, 14.6 GB
+     - none (424 within held nets alone, as in the start)
+     - 
+
+One attempt before these, with a keep-out at the short's box, put the
+short's pin access under the keep-out and shorted it to the clock leaf
+instead. Those attempts were stopped and their keep-outs deleted, and the
+rule above (release for a short, keep-out for the rest) was written from
+them. The route above ran on the scripts of 090247c but for one change in
+that commit, written while the route ran: a violation between routed nets
+alone, or with a keep-out, now gets neither a keep-out nor a release. Each
+of this route's violations named a held net and none a keep-out, so the
+committed scripts take the same four attempts.
+
+The final stage (847 s, 5.6 GB) again mended setup by threshold swaps in
+place (79 endpoints in the first round, 1 in the second). Its report reads
+setup +7.3 ps at WC and hold +12.0, +10.4 and +4.4 ps at WC, TC and BC, as
+after the first route.
+
+Sign-off of the third route
+---------------------------
+
+``signoff run signoff/rae_slice_eco1.toml -j 4 --record`` on this database
+(48 minutes, beside ECO 2's route): **SIGNOFF PASS**, 29 passed; not
+applicable: antenna, rebuilt, levels, faults and record (whose 13 figures
+were written to ``runs/signoff.csv``). ``routing`` passed its 6 items and
+``drc`` its 3. The recorded figures: setup +17.9 ps and hold +1.5 ps at
+sign-off's corners, 44.1 mW, cell area 13,488 um2, wire length 582,857 um,
+65,555 cells after synthesis of the patched RTL. The goals: 14 cells added,
+2 removed and none moved, against 1,653 each (2% of the start's
+instances). Rows ``rae_slice_eco1:routing`` and ``rae_slice_eco1:drc``
+left ``signoff/pending`` before the run.

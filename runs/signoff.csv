@@ -12,6 +12,19 @@ rae_slice,setup_slack_ns,0.011745
 rae_slice,synth_cells,65610
 rae_slice,timed_endpoints,73758
 rae_slice,wire_length_um,582167
+rae_slice_eco1,bench_fragments_per_kcycle,1000
+rae_slice_eco1,cell_area_um2,13488
+rae_slice_eco1,core_area_um2,35263.2
+rae_slice_eco1,die_area_um2,36079.1
+rae_slice_eco1,excepted_endpoints,0
+rae_slice_eco1,exceptions,2
+rae_slice_eco1,hold_slack_ns,0.001534
+rae_slice_eco1,period_ns,1.111
+rae_slice_eco1,power_mw,44.1282
+rae_slice_eco1,setup_slack_ns,0.017874
+rae_slice_eco1,synth_cells,65555
+rae_slice_eco1,timed_endpoints,73758
+rae_slice_eco1,wire_length_um,582857
 rae_top,bench_fragments_per_kcycle,1000
 rae_top,cell_area_um2,9377.36
 rae_top,core_area_um2,211174
