@@ -234,6 +234,7 @@ close $handle
 # A violation with one of this attempt's keep-outs is not in the layout,
 # which has none; the check in a session of its own judges the wires there.
 set blocked 0
+set one_net 0
 foreach violation [eco_read_violations $text] {
   set ours 0
   set keepout 0
@@ -248,6 +249,8 @@ foreach violation [eco_read_violations $text] {
   }
   if {$keepout} {
     incr blocked
+  } elseif {[eco_one_net $violation]} {
+    incr one_net
   } elseif {$ours} {
     lappend new $violation
   } else {
@@ -255,7 +258,7 @@ foreach violation [eco_read_violations $text] {
   }
 }
 utl::info FLW 1206 "$kept violations between held wires alone, as in the start database; $blocked with keep-outs;\
-  [llength $new] others"
+  $one_net within one routed net; [llength $new] others"
 if {[llength $new]} {
   set routed_names {}
   dict for {name -} $routed {

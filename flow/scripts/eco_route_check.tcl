@@ -101,8 +101,13 @@ foreach report $reports {
   close $handle
 }
 set kept 0
+set one_net 0
 set new {}
 foreach violation [eco_read_violations $text] {
+  if {[eco_one_net $violation]} {
+    incr one_net
+    continue
+  }
   set ours 0
   foreach source [dict get $violation sources] {
     set name [string map {\\ {}} [string range $source 4 end]]
@@ -116,7 +121,8 @@ foreach violation [eco_read_violations $text] {
     incr kept
   }
 }
-utl::info FLW 1217 "router's check over the change: $kept violations between held wires alone, [llength $new] others"
+utl::info FLW 1217 "router's check over the change: $kept violations between held wires alone, $one_net within one\
+  net, [llength $new] others"
 if {[llength $new]} {
   lassign [eco_plan_next $results $new $routed] added released
   file delete -force $results/6_1_fill.odb

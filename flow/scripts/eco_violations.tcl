@@ -40,6 +40,24 @@ proc eco_write_keepouts {file violations} {
   close $handle
 }
 
+# A violation whose sources are one net alone (end-of-line, spacing or width
+# within a wire) is of the kind that every routed database holds: the
+# router's check reads hundreds of them in the held wires of the start,
+# which sign-off's routing check passed. It does not fail the route.
+proc eco_one_net {violation} {
+  set nets {}
+  foreach source [dict get $violation sources] {
+    if {$source eq ""} {
+      continue
+    }
+    if {![string match net:* $source]} {
+      return 0
+    }
+    dict set nets [string map {\\ {}} [string range $source 4 end]] 1
+  }
+  return [expr {[dict size $nets] == 1}]
+}
+
 # What the next attempt does about each violation that touches the change.
 # A short to a held net is a crowded pin access (eco1-1: the hold term's pin
 # between a clock leaf and a held signal), which only that held net's own
