@@ -70,6 +70,20 @@ proc eco_one_net {violation} {
 # as the report spells them, without backslashes. Returns the number of
 # keep-outs and of released nets.
 proc eco_plan_next {results violations routed} {
+  # A violation at an earlier keep-out stands at a routed net's pin, which
+  # the keep-out cannot move (eco2: one end-of-line violation came back
+  # inside its keep-out in four attempts), so its held net is released.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set earlier {}
+  if {[file exists $results/6_0_eco_keepout.txt]} {
+    set handle [open $results/6_0_eco_keepout.txt]
+    foreach line [split [string trim [read $handle]] "\n"] {
+      if {[llength $line] == 5} {
+        lappend earlier $line
+      }
+    }
+    close $handle
+  }
   set keepouts {}
   set release {}
   foreach violation $violations {
@@ -85,7 +99,17 @@ proc eco_plan_next {results violations routed} {
     if {![llength $held_here]} {
       continue
     }
-    if {[dict get $violation type] eq "Short"} {
+    set again 0
+    lassign [dict get $violation box] x_min y_min x_max y_max
+    foreach box $earlier {
+      lassign $box layer left bottom right top
+      if {$layer eq [dict get $violation layer] && $x_min * $dbu <= $right && $x_max * $dbu >= $left
+          && $y_min * $dbu <= $top && $y_max * $dbu >= $bottom} {
+        set again 1
+        break
+      }
+    }
+    if {[dict get $violation type] eq "Short" || $again} {
       foreach name $held_here {
         dict set release $name 1
       }
