@@ -80,7 +80,8 @@ def run_session(args, corner, mode, instances):
                 "seconds": 0.0, "log": out / "sta.log"}
     env = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_OUT=str(out.resolve()),
                FLAT_TOP_NETLIST=str(args.top_netlist.resolve()), FLAT_SLICE_NETLIST=str(args.slice_netlist.resolve()),
-               FLAT_TOP_SPEF=str(top_spef), FLAT_SLICE_SPEFS=" ".join(spefs))
+               FLAT_TOP_SPEF=str(top_spef), FLAT_SLICE_SPEFS=" ".join(spefs),
+               FLAT_BOUNDARY_HOLD_PS=str(BOUNDARY_HOLD_PS))
     (out / "summary.tsv").unlink(missing_ok=True)
     log = out / "sta.log"
     start = time.monotonic()
@@ -139,7 +140,9 @@ def judge(result):
             if slack is None:
                 faults.append(f"{name} unread: {text}")
             elif slack < BOUNDARY_HOLD_PS:
-                faults.append(f"{name} {slack:.1f} ps, under the boundary's {BOUNDARY_HOLD_PS:.0f} ps")
+                count = figures.get(name[:-3] + "_under_margin", "?")
+                faults.append(f"{name} {slack:.1f} ps, under the boundary's {BOUNDARY_HOLD_PS:.0f} ps "
+                              f"({count} endpoints under it, listed in hold_*_under_margin.tsv)")
     if result["mode"] == "func":
         unclocked = value(figures, "clock_unclocked_registers")
         if unclocked is None:

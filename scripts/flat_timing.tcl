@@ -197,6 +197,7 @@ set limit 2000
 foreach {side check} {max setup min hold} {
   foreach {class pins end_of_path} [list into $inputs endpoint from $outputs startpoint] {
     set worst {}
+    set under {}
     set ends [find_timing_paths -through $pins -path_delay $side -group_path_count $limit -endpoint_path_count 1 \
                 -unique_paths_to_endpoint -sort_by_slack]
     foreach end $ends {
@@ -204,6 +205,23 @@ foreach {side check} {max setup min hold} {
       if {$slice ne "top" && (![dict exists $worst $slice] || [$end slack] < [[dict get $worst $slice] slack])} {
         dict set worst $slice $end
       }
+      # Every hold path at the boundary under the plan's margin, listed.
+      if {$slice ne "top" && $check eq "hold" && [ps [$end slack]] < $::env(FLAT_BOUNDARY_HOLD_PS)} {
+        dict lappend under $slice [list [get_full_name [get_property $end startpoint]] \
+          [get_full_name [get_property $end endpoint]] [ps [$end slack]]]
+      }
+    }
+    if {$check eq "hold"} {
+      set listing [open [file join $out hold_${class}_under_margin.tsv] w]
+      puts $listing "slice\tstartpoint\tendpoint\tslack_ps"
+      foreach slice $slices {
+        set rows [expr {[dict exists $under $slice] ? [dict get $under $slice] : {}}]
+        figure ${check}_${class}_${slice}_under_margin [llength $rows]
+        foreach row $rows {
+          puts $listing "$slice\t[join $row \t]"
+        }
+      }
+      close $listing
     }
 
     # A slice missing from a full list of paths lies above the list's last slack.
