@@ -447,8 +447,8 @@ Not checked
   with the corner, and sign-off reads one extraction at every corner too.
 - The top-20 database was signed off against the slice's views written
   before the fixed input transition budget, while its hand-off models load
-  the views written at it. The closure stage's database, which the targets
-  take by default, has not been built or handed off.
+  the views written at it. The closure stage's database, ``close4``, was
+  handed off later, and the checks above were not repeated on its views.
 - No tool of the NIC has read the views. The top's models were compared
   with the routed top on the inputs and outputs named above only, and the
   slice's output arcs were not compared with the routed slice.
@@ -459,4 +459,9 @@ Not checked
   NIC's driver lengthens the first stage inside the block beyond the model.
 - Hold from ``u_slice1`` to the top at FF is +0.3 ps in flat timing on
   top-20, short of the plan's 6 ps, and ``make flat-timing`` fails there.
-- Revision B's views have not been built.
+- Revision B's slice views were built from eco1-1, the signed-off ECO 1
+  slice (``make -f flow/flow.mk handoff-slice HANDOFF_REVISION=B
+  HANDOFF_SLICE_SOURCE=build/flow/rae_slice/results/asap7/rae_slice/eco1``,
+  4 min 23 s, 3.6 GB). Their LEF abstract is byte for byte revision A's and
+  their GDS is the ECO stage's, by checksum; the other checks above were not
+  run on them. Revision B's top views wait for ECO 2's sign-off.
