@@ -34,7 +34,9 @@ start = "$start/6_final.odb"
 keep = ["pins", "outline"]
 reason = "ECO 2 is placed and routed on revision A's top; pins and outline stay, and the added, removed and moved cells are held to 2% of the start's instances by the goals below"
 
-# 2% of the 60,700 instances of revision A's routed top (top-20), fill and taps aside
+# 2% of the 60,700 instances of top-20, fill and taps aside; the start is now
+# close4, of which the ECO stage counts 62,100 cells (fill aside, taps in), so the goals hold the change
+# slightly under 2% of it
 [[goal]]
 figure = "cells_added"
 max = 1214
