@@ -346,13 +346,13 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      - 9,377.4 of the top's own cells
    * - eco1-1
      - ``rae_slice`` (revision B)
-     - ECO 1 as hand-written edits on slice-9's routed database (6717a57 route; the route's check in a session of its own, a07d07b, not finished), RTL f5fc465 with ``eco/eco1_slice.patch``
-     - routed, GDS, whole sign-off (SIGNOFF FAIL, 27 passed: routing, drc); rerun of the route stopped at the session's end
-     - +18.8 sign-off, SS (+7.3 final report after 81 threshold swaps)
+     - ECO 1 as hand-written edits on slice-9's routed database; third route with keep-outs at held-wire violations (090247c, four attempts), RTL f5fc465 with ``eco/eco1_slice.patch``
+     - routed, GDS, views, whole sign-off with ``--record`` (**SIGNOFF PASS**, 29 passed); the first route's sign-off failed routing and drc
+     - +17.9 sign-off, SS (+7.3 final report after 80 threshold swaps)
      - 0
      - +1.5 at FF, sign-off
      - none
-     - 24 router violations and 4 M3.S.6 markers between the change and held wires
+     - 0 router violations touching the change; DRC clean at sign-off
      - 14 cells added, 2 removed, 0 moved
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
