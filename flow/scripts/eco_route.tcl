@@ -34,39 +34,6 @@ foreach name [split [string trim [read $handle]] "\n"] {
   dict set routed $name 1
 }
 close $handle
-# KEEP-OUTS
-# The router keeps its spacing to special (held) wires but not the corner
-# spacing and end-of-line keep-out, so an earlier attempt can leave such
-# violations between the change and held wires; routing those held nets
-# again only moved them onto their neighbours (eco1-1: 24, 12, 10, 5, and
-# 436 with the neighbours of each released too). Each violation that the
-# router's check found with the change (6_0_eco_keepout.txt, written by
-# eco_plan_next) becomes a routing blockage on its layer, grown by more than
-# the rules' 20 to 31 nm, so that the change routes around that corner while
-# the held wire stays. The blockages go before the database is written. A
-# short to a held net is mended the other way (below).
-set tech [[ord::get_db] getTech]
-set keepouts {}
-set keepout_file $results/6_0_eco_keepout.txt
-if {[file exists $keepout_file]} {
-  set handle [open $keepout_file]
-  foreach line [split [string trim [read $handle]] "\n"] {
-    if {$line eq ""} {
-      continue
-    }
-    if {[llength $line] != 5} {
-      utl::error FLW 1220 "unreadable keep-out line '$line' in $keepout_file"
-    }
-    lassign $line layer_name x_min y_min x_max y_max
-    set layer [$tech findLayer $layer_name]
-    if {$layer eq "NULL"} {
-      utl::error FLW 1221 "no layer $layer_name for a keep-out in $keepout_file"
-    }
-    lappend keepouts [odb::dbObstruction_create $block $layer $x_min $y_min $x_max $y_max]
-  }
-  close $handle
-}
-utl::info FLW 1222 "[llength $keepouts] keep-outs around earlier violations with held wires"
 # Held nets that an earlier attempt found shorted to the change
 # (6_0_eco_release.txt, see eco_plan_next) are routed too.
 set release_file $results/6_0_eco_release.txt
@@ -118,6 +85,60 @@ if {[file exists $access_file]} {
   }
   close $handle
 }
+
+# KEEP-OUTS
+# The router keeps its spacing to special (held) wires but not the corner
+# spacing and end-of-line keep-out, so an earlier attempt can leave such
+# violations between the change and held wires; routing those held nets
+# again only moved them onto their neighbours (eco1-1: 24, 12, 10, 5, and
+# 436 with the neighbours of each released too). Each violation that the
+# router's check found with the change (6_0_eco_keepout.txt, written by
+# eco_plan_next) becomes a routing blockage on its layer, grown by more than
+# the rules' 20 to 31 nm, so that the change routes around that corner while
+# the held wire stays. The blockages go before the database is written. A
+# short to a held net is mended the other way (above). A keep-out whose held
+# nets have all been released since stands in their own route's way, and
+# is left out (a line written before the held nets were recorded is kept).
+set tech [[ord::get_db] getTech]
+set keepouts {}
+set dropped_keepouts 0
+set routed_names {}
+dict for {name -} $routed {
+  dict set routed_names [string map {\\ {}} $name] 1
+}
+set keepout_file $results/6_0_eco_keepout.txt
+if {[file exists $keepout_file]} {
+  set handle [open $keepout_file]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 5 && [llength $line] != 6} {
+      utl::error FLW 1220 "unreadable keep-out line '$line' in $keepout_file"
+    }
+    lassign $line layer_name x_min y_min x_max y_max held_nets
+    if {[llength $line] == 6} {
+      set moot 1
+      foreach name $held_nets {
+        if {![dict exists $routed_names [string map {\\ {}} $name]]} {
+          set moot 0
+        }
+      }
+      if {$moot} {
+        incr dropped_keepouts
+        continue
+      }
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 1221 "no layer $layer_name for a keep-out in $keepout_file"
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer $x_min $y_min $x_max $y_max]
+  }
+  close $handle
+}
+utl::info FLW 1222 "[llength $keepouts] keep-outs around earlier violations with held wires,\
+  $dropped_keepouts left out as their held nets are routed now"
 
 # HELD NETS
 # Every other net keeps its wire. The slice's first ECO route over kept

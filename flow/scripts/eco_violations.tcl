@@ -26,16 +26,21 @@ proc eco_keepout_source {source} {
 
 # Each violation's box, grown by more than the corner-spacing (20 nm) and
 # end-of-line keep-out (25 and 31 nm) rules of M2 to M7, is appended to the
-# keep-out file in database units, one "layer x_min y_min x_max y_max" a line.
+# keep-out file in database units, one "layer x_min y_min x_max y_max" a line,
+# followed by the list of held nets that the violation names.
 proc eco_write_keepouts {file violations} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set grow 0.04
   set handle [open $file a]
   foreach violation $violations {
     lassign [dict get $violation box] x_min y_min x_max y_max
-    puts $handle [list [dict get $violation layer] \
+    set line [list [dict get $violation layer] \
       [expr {round(($x_min - $grow) * $dbu)}] [expr {round(($y_min - $grow) * $dbu)}] \
       [expr {round(($x_max + $grow) * $dbu)}] [expr {round(($y_max + $grow) * $dbu)}]]
+    if {[dict exists $violation held]} {
+      lappend line [dict get $violation held]
+    }
+    puts $handle $line
   }
   close $handle
 }
@@ -78,8 +83,8 @@ proc eco_plan_next {results violations routed} {
   if {[file exists $results/6_0_eco_keepout.txt]} {
     set handle [open $results/6_0_eco_keepout.txt]
     foreach line [split [string trim [read $handle]] "\n"] {
-      if {[llength $line] == 5} {
-        lappend earlier $line
+      if {[llength $line] == 5 || [llength $line] == 6} {
+        lappend earlier [lrange $line 0 4]
       }
     }
     close $handle
@@ -114,7 +119,7 @@ proc eco_plan_next {results violations routed} {
         dict set release $name 1
       }
     } else {
-      lappend keepouts $violation
+      lappend keepouts [dict merge $violation [dict create held $held_here]]
     }
   }
   eco_write_keepouts $results/6_0_eco_keepout.txt $keepouts
