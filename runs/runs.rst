@@ -354,6 +354,16 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      - none
      - 0 router violations touching the change; DRC clean at sign-off
      - 14 cells added, 2 removed, 0 moved
+   * - eco2-1
+     - ``rae_top`` (revision B)
+     - ECO 2 as cones copied from the patched netlist onto ``close4``'s routed database; route over held wires with keep-outs and releases (090247c to bca75a8), RTL f5fc465 with ``eco/eco2_top.patch``
+     - edited; 10 route attempts over three runs, none clean, an 11th running at the session's end; no final stage or sign-off
+     - +11.1 through the new cells at the edit (estimated wires)
+     - not run
+     - +18.7 through the new cells at the edit
+     - none
+     - 52 router violations touching the change at the last check
+     - 121 cells added, 59 removed, 0 moved (0.29%)
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``
@@ -367,6 +377,7 @@ Records: ``slice-2.rst``, ``slice-6.rst``, ``slice-7.rst``, ``top-4.rst``,
 ``top-13.rst``, ``top-14.rst`` (with its own checks), ``top-15.rst``,
 ``top-16.rst``, ``top-17.rst``, ``top-18.rst``, ``top-19.rst`` and
 ``top-20.rst`` (with its own checks), ``top-21.rst`` (the flow in one
-pass, with its closure attempts) and ``eco1-1.rst`` (ECO 1 on slice-9).
+pass, with its closure attempts), ``eco1-1.rst`` (ECO 1 on slice-9) and
+``eco2-1.rst`` (ECO 2 on ``close4``).
 ``top21_route.png`` and ``top21_close4_route.png`` are top-21's second and
 fourth closure passes routed.

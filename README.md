@@ -12,7 +12,9 @@ The routed top of run top-21 after its fourth closure pass, `close4` (the flow's
 |---|---|---|---|
 | core clock, slice, SS with 5% OCV | setup and hold WNS 0 | setup +11.7 ps, hold +1.7 ps at FF | slice-9, commit 23dffb9; its sign-off run again with the locked die-area goals, SIGNOFF PASS |
 | core clock, top, SS with 5% OCV | setup and hold WNS 0 | setup +5.9 ps in func, +12.6 ps in shift; hold +13.0 ps at SS, +4.8 ps at FF | top-21 `close4` (make-built, scripts of commit 217d523), SIGNOFF PASS, recorded |
-| flat timing of the block | WNS 0; 6 ps of hold at the slice boundary | setup +12.6 ps at SS; hold +1.1 ps at SS, +0.5 ps at FF, both out of `u_slice1` (under 6 ps; four slices under it at some corner) | top-21 `close4` with slice-9 (`make flat-timing`) |
+| flat timing of the block | WNS 0; 6 ps of hold at the slice boundary | setup +12.6 ps at SS; hold +1.1 ps at SS, +0.5 ps at FF, both out of `u_slice1`; 21 boundary hold paths under 6 ps (18 at FF, 3 at SS) | top-21 `close4` with slice-9 (`make flat-timing`, commit fe51cbe's listing) |
+| revision B slice (ECO 1) | SIGNOFF PASS; at most 2% of instances added, removed or moved | SIGNOFF PASS; setup +17.9 ps, hold +1.5 ps; 14 added, 2 removed, 0 moved of 82,657 | eco1-1, route of 090247c, recorded |
+| revision B top (ECO 2) | SIGNOFF PASS; at most 2% | not routed clean; 121 added, 59 removed, 0 moved at the edit | eco2-1 (runs/eco2-1.rst) |
 | throughput at 4 lanes | 1,000 fragments per kcycle | 1,000 | sign-off bench, slice-9 and top-20 |
 | in-order latency | 18 cycles | 18 | bench `pipeline`, commit 1d02dc1 |
 | SLVT share | at most 28% of cells | slice 1.85%, top 1.16%, block 1.75% | slice-9, top-21 `close4` (`make slvt-share`) |
@@ -29,15 +31,15 @@ The routed top of run top-21 after its fourth closure pass, `close4` (the flow's
 
 ## Status
 
-Signed off: `signoff/rae_slice.toml` (slice-9: **SIGNOFF PASS**, 29 passed) and `signoff/rae_top.toml` on the make-built top, run top-21's fourth closure pass `close4` (**SIGNOFF PASS**, 29 passed, recorded in runs/signoff.csv). `close4` was built by the flow's make targets from synthesis, but its four closure passes ran one at a time, with the scripts of four commits (7e871ef, be89e29, bb37b4e, 217d523), so `make signoff-base` has still not run from a clean checkout to its end. The earlier top-20, signed off after six hand ECO rounds, is superseded. The scan flush, four-state reset, SLVT share, IR split and floorplan checks pass on `close4` and slice-9. Open, in `signoff/pending`:
+Signed off: `signoff/rae_slice.toml` (slice-9: **SIGNOFF PASS**, 29 passed), `signoff/rae_top.toml` on the make-built top, run top-21's fourth closure pass `close4` (**SIGNOFF PASS**, 29 passed, recorded in runs/signoff.csv), and revision B's slice, `signoff/rae_slice_eco1.toml` on run eco1-1 (**SIGNOFF PASS**, 29 passed, recorded: setup +17.9 ps, hold +1.5 ps, 14 cells added, 2 removed, none moved). `close4` was built by the flow's make targets from synthesis, but its four closure passes ran one at a time, with the scripts of four commits (7e871ef, be89e29, bb37b4e, 217d523), so `make signoff-base` has still not run from a clean checkout to its end. The scan flush, four-state reset, SLVT share, IR split and floorplan checks pass on `close4` and slice-9. Open, in `signoff/pending`:
 
 - `make signoff-base` has not run whole from a clean checkout (a whole base run is estimated at more than one session).
-- Flat timing meets WNS 0 (setup +12.6 ps, hold +0.5 ps at FF), but boundary hold is under the plan's 6 ps out of every slice at some corner (+0.5 ps out of `u_slice1` at FF), so `make flat-timing` fails.
-- Revision B: ECO 1 (eco1-1) has no passing sign-off; its route over held wires leaves corner-spacing violations to them (24, 12, 10, 5 over four attempts; runs/eco1-1.rst). ECO 2 is not routed; its start is now `close4`.
+- Flat timing meets WNS 0 (setup +12.6 ps, hold +0.5 ps at FF), but 21 boundary hold paths are under the plan's 6 ps (18 at FF, 3 at SS), all from slice output registers into top registers, so `make flat-timing` fails.
+- Revision B: ECO 2 (eco2-1 on `close4`, runs/eco2-1.rst) is edited, but its route over held wires has no clean attempt yet (52 violations touching the change at its last check), so it has no GDS or sign-off, and release 1.0 has not run.
 
 The top's closure (runs/top-21.rst) took five attempts. The first two repaired on placement estimates and ended at -84.7 and -69.1 ps, since their new nets were routed again over the kept wires with detours. The third and fourth passes insert nothing for setup or slew. They move registers that launch into a slice onto an earlier leaf of their own clock gate nearby, and size cells on the extracted wires, which `replace_cell` keeps. They took setup to -7.9 and then +5.9 ps.
 
-Revision B (ECO 1 in the slice, ECO 2 in the top) is specified, model-checked, reviewed (doc/design_review.rst, rows B1 to B7) and written as patches in `eco/`. Run eco1-1 (runs/eco1-1.rst) made ECO 1 on slice-9's routed database with hand-written cell edits (`eco/eco1_slice.tcl`, 14 cells added, 2 removed, none moved), which the stage proves endpoint by endpoint against the patched netlist. Its setup is +7.3 ps at WC after threshold swaps in place. Revision B's sign-off and release 1.0 are open. The hand-off views were built from slice-9 (`make -f flow/flow.mk handoff-slice`) and, for the top, from `close4` (`handoff-top`, 6.5 minutes, 2.9 GB); the checks on the views in doc/integration.rst were read on top-20's and not repeated on `close4`'s.
+Revision B (ECO 1 in the slice, ECO 2 in the top) is specified, model-checked, reviewed (doc/design_review.rst, rows B1 to B7) and written as patches in `eco/`. Run eco1-1 (runs/eco1-1.rst) made ECO 1 on slice-9's routed database with hand-written cell edits (`eco/eco1_slice.tcl`), which the stage proves endpoint by endpoint against the patched netlist. Its route over held wires came out clean once each violation with a held wire became a routing keep-out of the next attempt, or released the held net where it was a short (four attempts). The hand-off views were built from slice-9 and eco1-1 (`make -f flow/flow.mk handoff-slice`, with `HANDOFF_REVISION=B` for eco1-1) and, for the top, from `close4` (`handoff-top`, 6.5 minutes, 2.9 GB); the checks on the views in doc/integration.rst were read on top-20's and slice-9's and not repeated on the later ones.
 
 The RTL of revision A is frozen at commit f5fc465. The outlines are locked: slice die 190.08 x 189.81 um, core 187.92 x 187.65 um at 46% starting utilization; top die 859.248 x 248.67 um (3.5:1). `LANES` is 4.
 
@@ -53,6 +55,6 @@ make model            # the Murphi models (about 8 minutes)
 
 `make signoff` runs `signoff-base` and then `signoff-revb`. `signoff-base` builds the slice to GDS and views and signs it off beside the top's build up to global route. It then takes the top through its closure stage (four passes) and signs it off, and runs the own checks: scan flush, four-state reset, SLVT share, IR split, flat timing with clock arrivals, and floorplan checks on the final databases. `signoff-revb` starts from revision A's build folder. It makes ECO 1 on the routed slice (`make eco-slice`) and signs it off, makes ECO 2 on the closed top with those views (`make eco-top`) and signs it off, then runs the scan flush, SLVT share and flat timing on revision B. A run stopped part-way goes on from its last finished stage. Every flow stage runs on 12 threads.
 
-CI (`bash .ci/run`) runs, in parallel: the binary32 adder unit test and `signoff run --only lock,design,bench,coverage,mutants` on both levels; revision B's patched copy (`make eco-tree`) and `signoff run --only lock,design,bench` on `signoff/rae_slice_eco1.toml` and `signoff/rae_top_eco2.toml`; and the slice flow through global placement with its checks, then `signoff run --early` on both levels. On a clean clone of commit 3e22555 it gave 4 passed, 0 failed in about 14 minutes, beside the top's hand-off build.
+CI (`bash .ci/run`) runs, in parallel: the binary32 adder unit test and `signoff run --only lock,design,bench,coverage,mutants` on both levels; revision B's patched copy (`make eco-tree`) and `signoff run --only lock,design,bench` on `signoff/rae_slice_eco1.toml` and `signoff/rae_top_eco2.toml`; and the slice flow through global placement with its checks, then `signoff run --early` on both levels. On a clean clone of commit fe51cbe it gave 4 passed, 0 failed in about 17 minutes, beside ECO 2's route.
 
 Documents: `doc/plan.rst` (architecture, clocking, power, test, the ECOs), `doc/interface.rst` (the specification, revision B included), `doc/integration.rst` (integration notes), `doc/floorplan.rst`, `doc/slice.rst` and `doc/top.rst` (microarchitecture), `doc/models.rst`, `doc/verification.rst`, `doc/design_review.rst`, and `runs/` (the run table and records).
