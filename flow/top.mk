@@ -193,3 +193,18 @@ top-bumps: top-floorplan
 	  RAE_ODB=$(TOP_RESULTS)/2_floorplan.odb RAE_BUMPS=$(TOP_RESULTS)/2_bumps.toml
 	sed -n '/^sources\.VDD = \[/,/^\]/p; /^sources\.VSS = \[/,/^\]/p' $(RAE_ROOT)/signoff/rae_top.toml | \
 	  diff - $(TOP_RESULTS)/2_bumps.toml
+
+# HOLD THROUGH THE VIEWS
+# Hold slack at listed top registers through the slice views, in a session
+# of the closed top with three corners loaded (scripts/view_hold.tcl), to set
+# beside flat timing's list of boundary paths under the margin. VIEW_HOLD_ENDS
+# holds one register name a line.
+VIEW_HOLD_ENDS =
+VIEW_HOLD_OUT = $(RAE_ROOT)/build/stachk/view_hold.tsv
+view-hold:
+	test -s "$(VIEW_HOLD_ENDS)" || { echo "VIEW_HOLD_ENDS names no file of registers"; exit 1; }
+	mkdir -p $(dir $(VIEW_HOLD_OUT))
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOSE_VARIANT) run RUN_SCRIPT=$(RAE_ROOT)/scripts/view_hold.tcl \
+	  RUN_LOG_NAME_STEM=view_hold $(TOP_FINAL_ARGS) NUM_CORES=4 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' \
+	  RAE_VIEW_HOLD_ENDS=$(abspath $(VIEW_HOLD_ENDS)) RAE_VIEW_HOLD_OUT=$(VIEW_HOLD_OUT)
+	test -s $(VIEW_HOLD_OUT)

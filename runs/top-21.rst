@@ -444,3 +444,128 @@ Stage times
 
 Not run on top-21: the closure stage to its end, the sign-off, flat timing
 and the own checks.
+
+Boundary hold through the views and in flat timing
+--------------------------------------------------
+
+Flat timing of ``close4`` with slice-9 (``make flat-timing``, with the
+listing of fe51cbe) finds 21 hold paths across the slice boundary under the
+plan's 6 ps, on 20 top registers: 18 paths at FF and 3 at SS, all from a
+slice's output register into a top register, in both modes. The same
+registers read through the slice views, in a session of ``close4`` with the
+three corners loaded (``make -f flow/flow.mk view-hold``,
+``scripts/view_hold.tcl``), are 5.2 to 9.6 ps better at BC than flat timing
+at FF, and 10.6 to 18.8 ps better at WC than flat at SS. The closure repairs
+hold to 5 ps through the views, so it leaves these paths. Their setup slack
+is 283 ps or more (flat, SS), so the cure is a delay cell at these D pins,
+or a hold margin on them of the gap plus 6 ps. It has not been made, since
+it changes revision A's top and so ECO 2's start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top register (D)
+     - views, BC
+     - flat, FF
+     - views, WC
+     - flat, SS
+   * - ``u_merge/g_slice[0].addr[24]$_DFF_P_``
+     - +9.1
+     - +3.4
+     - +51.2
+     - (6 or more)
+   * - ``u_merge/g_slice[0].addr[27]$_DFF_P_``
+     - +9.4
+     - +2.7
+     - +54.2
+     - (6 or more)
+   * - ``u_merge/g_slice[0].data[45]$_DFF_P_``
+     - +10.9
+     - +5.6
+     - +48.7
+     - (6 or more)
+   * - ``u_merge/g_slice[0].data[53]$_DFF_P_``
+     - +9.7
+     - +4.4
+     - +51.9
+     - (6 or more)
+   * - ``u_merge/g_slice[0].data[65]$_DFF_P_``
+     - +8.5
+     - +3.0
+     - +42.9
+     - (6 or more)
+   * - ``u_merge/g_slice[1].addr[18]$_DFF_P_``
+     - +12.0
+     - +5.1
+     - +39.4
+     - (6 or more)
+   * - ``u_merge/g_slice[1].addr[5]$_DFF_P_``
+     - +11.7
+     - +4.5
+     - +35.5
+     - (6 or more)
+   * - ``u_merge/g_slice[1].data[20]$_DFF_P_``
+     - +10.1
+     - +0.5
+     - +19.9
+     - +1.1
+   * - ``u_merge/g_slice[1].data[26]$_DFF_P_``
+     - +9.2
+     - +2.2
+     - +22.3
+     - (6 or more)
+   * - ``u_merge/g_slice[1].data[44]$_DFF_P_``
+     - +10.2
+     - +3.3
+     - +24.6
+     - (6 or more)
+   * - ``u_merge/g_slice[1].data[50]$_DFF_P_``
+     - +8.2
+     - +2.2
+     - +28.5
+     - (6 or more)
+   * - ``u_merge/g_slice[1].data[53]$_DFF_P_``
+     - +11.0
+     - +5.1
+     - +85.5
+     - (6 or more)
+   * - ``u_merge/g_slice[1].data[58]$_DFF_P_``
+     - +8.9
+     - +2.0
+     - +48.8
+     - (6 or more)
+   * - ``u_merge/g_slice[1].data[65]$_DFF_P_``
+     - +11.9
+     - +3.6
+     - +39.1
+     - (6 or more)
+   * - ``u_merge/g_slice[1].data[72]$_DFF_P_``
+     - +10.2
+     - +3.1
+     - +23.6
+     - (6 or more)
+   * - ``u_merge/g_slice[1].data[98]$_DFF_P_``
+     - +11.9
+     - +5.1
+     - +83.4
+     - (6 or more)
+   * - ``u_merge/g_slice[2].addr[5]$_DFF_P_``
+     - +19.3
+     - (6 or more)
+     - +16.0
+     - +4.7
+   * - ``u_merge/g_slice[3].data[65]$_DFF_P_``
+     - +17.1
+     - (6 or more)
+     - +13.0
+     - +2.4
+   * - ``u_regs/open_lines_band[6]$_DFF_P_``
+     - +8.1
+     - +2.9
+     - +42.7
+     - (6 or more)
+   * - ``u_regs/rob_used_band[10]$_DFF_P_``
+     - +12.1
+     - +3.9
+     - +70.4
+     - (6 or more)
