@@ -105,6 +105,18 @@ and releases that the attempts before it had left:
      - 1 released
    * - fourth, bca75a8 (a keep-out whose held nets are all routed now is left out)
      - 1
+     - 944 s, 17.8 GB
+     - (not run)
+     - 7, in the route's report
+     - 1 keep-out, 2 released
+   * - 
+     - 2
+     - 794 s, 20.0 GB
+     - (not run)
+     - 5, in the route's report
+     - 2 released
+   * - 
+     - 3
      - running when the session stopped
      - 
      - 
@@ -121,7 +133,9 @@ with keep-outs (43 there), which the layout does not hold, and the rest are
 shorts at crowded pins in ``u_regs`` (around x = 270 to 330 um, y = 198 to
 206 um), where the new register bits and the read multiplexer of ECO 2
 stand. The check in a session of its own read 170 violations after the
-first clean route and 52 after the second. The route has not yet come out
+first clean route and 52 after the second. In the last four attempts the
+route's own report held 4 to 7 violations each, nearly all shorts at held
+nets' pins, and each released one or two more held nets (52 in all, beside 199 keep-outs). The route has not yet come out
 clean, so eco2-1 has no final stage, GDS or sign-off. The runs do not repeat
 a clean run of the committed rules: each went on from the files that the
 ones before it wrote.

@@ -357,7 +357,7 @@ clocks. Figures marked sign-off come from the whole sign-off run.
    * - eco2-1
      - ``rae_top`` (revision B)
      - ECO 2 as cones copied from the patched netlist onto ``close4``'s routed database; route over held wires with keep-outs and releases (090247c to bca75a8), RTL f5fc465 with ``eco/eco2_top.patch``
-     - edited; 10 route attempts over three runs, none clean, an 11th running at the session's end; no final stage or sign-off
+     - edited; 12 route attempts over four runs, none clean, a 13th running at the session's end; no final stage or sign-off
      - +11.1 through the new cells at the edit (estimated wires)
      - not run
      - +18.7 through the new cells at the edit
