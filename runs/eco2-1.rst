@@ -117,10 +117,10 @@ and releases that the attempts before it had left:
      - 2 released
    * - 
      - 3
-     - running when the session stopped
-     - 
-     - 
-     - 
+     - 900 s, 19.4 GB
+     - (not run)
+     - 3, in the route's report, between routed nets alone (end-of-line keep-out between ``u_regs/_1261_`` and ``u_regs/net24380``, both released earlier)
+     - none: the stage stops (FLW-1226), since a repeat would route the same
 
 The first run's fifth attempt and the second run's second were stopped at
 their start, when the rules changed; the third run's sixth read the route
@@ -133,13 +133,17 @@ with keep-outs (43 there), which the layout does not hold, and the rest are
 shorts at crowded pins in ``u_regs`` (around x = 270 to 330 um, y = 198 to
 206 um), where the new register bits and the read multiplexer of ECO 2
 stand. The check in a session of its own read 170 violations after the
-first clean route and 52 after the second. In the last four attempts the
-route's own report held 4 to 7 violations each, nearly all shorts at held
-nets' pins, and each released one or two more held nets (52 in all, beside 199 keep-outs). The route has not yet come out
-clean, so eco2-1 has no final stage, GDS or sign-off. The runs do not repeat
+first clean route and 52 after the second. In the last five attempts the
+route's own report held 3 to 7 violations each, nearly all at held nets'
+pins, and the first four of them released one or two more held nets each
+(52 released in all, beside 199 keep-outs). The fourth run stopped on the
+fifth: its last violations lie between two routed nets, which neither rule
+mends, and ten router iterations did not clear them. The route has not yet
+come out clean, so eco2-1 has no final stage, GDS or sign-off. The runs do not repeat
 a clean run of the committed rules: each went on from the files that the
 ones before it wrote.
 
-What stays open: the route to a clean check, then ``make eco-top`` (final
+What stays open: the route to a clean check (more router iterations, or a
+rule for violations between routed nets at crowded pins), then ``make eco-top`` (final
 stage and GDS), ``signoff run signoff/rae_top_eco2.toml --record``, the
 scan flush, SLVT share and flat timing of revision B, and its top views.

@@ -357,12 +357,12 @@ clocks. Figures marked sign-off come from the whole sign-off run.
    * - eco2-1
      - ``rae_top`` (revision B)
      - ECO 2 as cones copied from the patched netlist onto ``close4``'s routed database; route over held wires with keep-outs and releases (090247c to bca75a8), RTL f5fc465 with ``eco/eco2_top.patch``
-     - edited; 12 route attempts over four runs, none clean, a 13th running at the session's end; no final stage or sign-off
+     - edited; 13 route attempts over four runs, none clean (the last stopped on 3 violations between routed nets alone); no final stage or sign-off
      - +11.1 through the new cells at the edit (estimated wires)
      - not run
      - +18.7 through the new cells at the edit
      - none
-     - 52 router violations touching the change at the last check
+     - 52 router violations touching the change at the last check; 3 in the last route's own report
      - 121 cells added, 59 removed, 0 moved (0.29%)
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
