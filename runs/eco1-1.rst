@@ -248,7 +248,10 @@ them. The route above ran on the scripts of 090247c but for one change in
 that commit, written while the route ran: a violation between routed nets
 alone, or with a keep-out, now gets neither a keep-out nor a release. Each
 of this route's violations named a held net and none a keep-out, so the
-committed scripts take the same four attempts.
+scripts of 090247c take the same four attempts. The route stage's later
+rules (f887e1c, d2614c8, bca75a8, written for ECO 2) change its checksum, so
+``make eco-slice`` will route eco1-1 again; that route has not been run, and
+it may differ from the signed-off one.
 
 The final stage (847 s, 5.6 GB) again mended setup by threshold swaps in
 place (79 endpoints in the first round, 1 in the second). Its report reads
