@@ -256,7 +256,7 @@ it may differ from the signed-off one.
 The final stage (847 s, 5.6 GB) again mended setup by threshold swaps in
 place (79 endpoints in the first round, 1 in the second). Its report reads
 setup +7.3 ps at WC and hold +12.0, +10.4 and +4.4 ps at WC, TC and BC, as
-after the first route.
+after the first route. Its routing image is ``eco1_route.png``.
 
 Sign-off of the third route
 ---------------------------
