@@ -26,7 +26,8 @@ Clocks, resets and modes
    * - ``clk``
      - core clock, 1.111 ns (900 MHz)
    * - ``apb_pclk``
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, asynchronous to ``clk``. At most 100 MHz, with a
+       period longer than three ``clk`` periods.
    * - ``rst_n``
      - core reset, active low, asynchronous at the pin, synchronized in the
        ``clk`` domain by two flops and used as a synchronous reset
@@ -37,13 +38,15 @@ Clocks, resets and modes
      - both 0 in mode ``func``; both 1 in mode ``shift``, where both clocks
        run at 10 ns
 
-Both clocks must run while their reset is asserted.
+Both clocks must run while their reset is asserted. ``apb_pclk`` may stop
+between accesses, and ``irq`` changes only on its edges.
 
 Top ports
 ---------
 
 All ports except APB and test are timed on ``clk``. Valid/ready pairs
-transfer a word at a rising edge where both are high.
+transfer a word at a rising edge where both are high. The sender may lower
+``frag_valid``, or change the offered word, before it is taken.
 
 .. list-table::
    :header-rows: 1
@@ -229,9 +232,9 @@ Credits and flow control
   is dropped.
 - ``frag_ready`` is registered. It falls when a slice's ingress queue fills
   and the top's pipeline holds. It is low during a core reset and until the
-  reset walk ends. A sender that keeps its credits never sees ``frag_ready``
-  low outside reset for more than a few cycles at a time, except through
-  ``lw_ready`` back-pressure.
+  reset walk ends. At 4 lanes, a sender that keeps sender rules 1 to 4
+  never sees ``frag_ready`` low after the walk for more than 7 cycles at a
+  time, except through ``lw_ready`` back-pressure.
 - ``lw_valid`` stays high, with ``lw_addr`` and ``lw_data`` unchanged, until
   ``lw_ready`` is high at a rising edge. Holding ``lw_ready`` low eventually
   stops the slices and then ``frag_ready``, and loses nothing.
@@ -332,17 +335,25 @@ these conditions, with ``lw_ready`` high, is offered on ``lw_valid`` by edge
 Throughput
 ----------
 
-Each slice combines one fragment every ``BEATS`` = 16 / ``LANES`` cycles, so
-the engine sustains ``LANES`` / 4 fragments per cycle when lines are spread
-evenly over the slices, 1 at 4 lanes, for groups of any count including 1.
+Each slice combines at most one fragment every ``BEATS`` = ceil(16 /
+``LANES``) cycles. It also writes at most one line every 4 cycles, because a
+line leaves the slice as four beats on consecutive cycles, so for lines of
+*count* contributors it combines at most *count* / 4 fragments per cycle.
+At 4 lanes the engine sustains one fragment per cycle when lines are spread
+evenly over the slices, for groups of any count including 1. The fragment
+port takes at most one fragment per cycle at any ``LANES``, so more lanes do
+not raise that rate.
 
 Register map
 ------------
 
 Registers are 32 bits wide at word addresses. All lie in the core domain and
 are reached through the APB-to-core handshake, so every access has wait
-states. An access to an address not listed completes with ``apb_pslverr`` and
-no effect. Writes to read-only registers are ignored without an error.
+states. At the rated clocks an access phase lasts at most five ``apb_pclk``
+cycles, also for ``TABLE_CMD`` and for an access that directly follows
+another. The first access after ``apb_presetn`` rises can take eight. An
+access to an address not listed completes with ``apb_pslverr`` and no
+effect. Writes to read-only registers are ignored without an error.
 
 In both revisions, a register bit that is given no field below, or that is
 listed as reserved, reads 0, and a write to it has no effect. Software writes
@@ -434,7 +445,8 @@ command.
      - ``SLICE_STATUS`` s
      - RO
      - 0
-     - [6:0] open lines, [14:8] reorder slots in use, of slice *s* (0 to 3)
+     - [6:0] lines that hold a line entry or are in the slice's drain,
+       [14:8] reorder slots in use, of slice *s* (0 to 3)
 
 Counters are 32 bits, wrap, and clear only on a core reset. A ``TABLE_CMD``
 access completes when the table has been read or written, so ``TABLE_DATA``
@@ -489,7 +501,10 @@ Resets
        `Sender rules`_).
    * - ``apb_presetn`` alone
      - 4 ``apb_pclk`` periods
-     - clears the APB slave and ``irq``. The core domain keeps its state. A
+     - clears the APB slave and ``irq``. ``irq`` is low from at most four
+       ``apb_pclk`` edges after ``apb_presetn`` falls, and follows
+       ``INT_STATUS`` and ``INT_ENABLE`` again at most six ``apb_pclk``
+       cycles after it rises. The core domain keeps its state. A
        write whose request had reached the core before the reset takes
        effect; one that had not is lost (order free).
    * - both
@@ -516,7 +531,9 @@ Slice ports
 -----------
 
 ``rae_slice`` takes all its ports on its north edge. It is reset by the top's
-synchronized core reset, so its ``rst_n`` is synchronous.
+synchronized core reset, so its ``rst_n`` is synchronous. ``in_valid`` is
+ignored while ``rst_n`` is low, and a word may arrive from the first edge
+after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +592,8 @@ synchronized core reset, so its ``rst_n`` is synchronous.
    * - ``stat_open_lines``
      - out
      - 7
-     - open lines, 0 to 64
+     - lines that hold a line entry or are in the drain, at most 64 while
+       the sender keeps rules 2 to 4
    * - ``stat_rob_used``
      - out
      - 7
@@ -637,9 +655,11 @@ Everything else at the slice stays as in revision A. The reuse check comes
 before admission, so a reuse is dropped whatever the slot count. A credit
 comes back for each freed slot and each drop, so a slice still has 64
 credits. ``in_stall`` and ``frag_ready`` follow the ingress queue as
-before. ``SLICE_STATUS`` reads more than 60 slots in use only while next
-fragments fill the slots above 60. The change in the credit count is on the
-sender's side, in rule 1 below.
+before. Words held back in the queue can keep it at the stall threshold
+longer, so at 4 lanes the bound of section `Credits and flow control`_ is 14
+cycles instead of 7. ``SLICE_STATUS`` reads more than 60 slots in use only
+while next fragments fill the slots above 60. The change in the credit count
+is on the sender's side, in rule 1 below.
 
 Sender rules of revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -33,7 +33,9 @@ Targets
      - fragment inputs 430 ps, ``frag_ready`` and ``credit_return`` 450 ps,
        ``lw_*`` and ``lw_ready`` 500 ps, APB 5 ns both ways
    * - throughput
-     - ``LANES`` / 4 fragments per cycle, 1 at 4 lanes
+     - 1 fragment per cycle at 4 lanes, for groups of any count. Above 4
+       lanes the fragment port still takes at most 1 per cycle, and a slice
+       still writes at most one line every 4 cycles.
    * - in-order latency
      - 18 cycles (interface specification, section Latency)
    * - Vt

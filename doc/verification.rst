@@ -104,7 +104,7 @@ the values below.
      - specification
    * - ``frag_ready`` low while the sender holds credits
      - 16 cycles
-     - a few cycles (Credits and flow control)
+     - 7 cycles at 4 lanes (Credits and flow control)
    * - outputs low after ``rst_n`` falls
      - from the fourth ``clk`` edge
      - in reset from at most three edges (Resets)
@@ -128,10 +128,11 @@ the values below.
      - Throughput
    * - any APB access
      - ends within 64 pclk cycles
-     - APB3 wait states
+     - five pclk cycles, eight after an APB reset (Register map)
    * - 63 fragments parked back to back in an idle slice
      - all accepted within 70 cycles
-     - a few cycles (Credits and flow control)
+     - ``frag_ready`` low for at most 7 cycles at a time (Credits and flow
+       control)
    * - fragments of new lines taken while every line entry of a slice is open
      - exactly 7, 9 or 11, by pattern (see ``stall``)
      - ``in_stall`` and the two words after it (Slice ports)
@@ -572,8 +573,8 @@ Not checked
 - The order of lines on ``lw`` within one slice, because the order in which
   lines complete is not visible at the pins. A line reopened after its
   completion must follow the first one, and that is checked.
-- ``SLICE_STATUS`` open lines for lines that have left the slice but are not
-  yet written, because the specification does not say whether they count.
+- That ``SLICE_STATUS`` leaves out of its open lines those that have left
+  the slice but are not yet written.
 - A cause set in exactly the cycle of its clear is only checked loosely, with
   a stream of drops across the clear.
 - Which of two waiting copies of one origin is added, because both carry the
