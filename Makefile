@@ -73,7 +73,7 @@ SIGNOFF_PASSED = tee $(BUILD)/$(1).log | tail -n 1 | grep -q '^SIGNOFF PASS'
 SLICE_SIGNOFF = signoff run signoff/rae_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | $(call SIGNOFF_PASSED,signoff_rae_slice)
 TOP_SIGNOFF = signoff run signoff/rae_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D top_results=$(TOP_SIGNED) 2>&1 | \
   $(call SIGNOFF_PASSED,signoff_rae_top)
-OWN_CHECKS = scan-flush reset-four-state slvt-share ir-split flat-timing check-final-floorplan
+OWN_CHECKS = scan-flush reset-four-state slvt-share ir-split flat-timing view-gap check-final-floorplan
 
 .PHONY: signoff signoff-base check-final-floorplan
 

@@ -45,6 +45,15 @@ set_timing_derate -late 1.05 -net_delay
 # The RAMs have a typical view only, so they take 10% instead of 5%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+# The slice's views give each output one arc, its latest path, which the
+# early side would read as the earliest change, up to 24 ps late at SS. An
+# early derate of 10% brings every output arc to or below the earliest
+# change in flat timing (floorplan notes, section Slice views). Flat timing
+# reads the slice's netlist, where no such cell exists.
+set slice_models [get_lib_cells -quiet */rae_slice]
+if {[llength $slice_models]} {
+  set_timing_derate -early 0.90 -cell_delay $slice_models
+}
 
 # PORT ELECTRICALS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -387,15 +387,26 @@ extracted, top-10 read port registers 63.1 ps from the mean and clock pins
 at 85.7 ps at TT, against sign-off's 55.6 and 60 ps, after global routing
 had held them to 40 and 50 ps. It then repairs the nets with a pin over 80% of its slew limit or over its
 capacitance limit, the data nets of every setup path under 25 ps and every
-hold path under 5 ps, and the data nets of every hold path into or out of a
-slice under 12 ps, while every other net is held (``dont_touch``) and keeps
-its wire. A whole detailed route from the guides moved nets by up to 50 ps
-on this top (top-13, top-16), more than the hold margin at FF can take.
+hold path under 5 ps, while every other net is held (``dont_touch``) and
+keeps its wire. Last, every hold path into or out of a slice under 12 ps is
+repaired on its own data nets, with all others held. Each of the four
+passes makes this boundary repair, the size-only ones included. A whole
+detailed route from the guides moved nets by up to 50 ps on this top
+(top-13, top-16), more than the hold margin at FF can take.
 
-The boundary's 12 ps is the plan's 6 ps at the slice's ports plus the
-difference between the views and flat timing: on top-20 with slice-9 the
-top's timing through the fast view read +5.5 ps of hold out of
-``u_slice1``, and flat timing read +0.3 ps on the same paths.
+The boundary's 12 ps is the plan's 6 ps of flat hold and 6 ps for the slow
+view's inputs. With the views' early derate (section Slice views), no
+output of a slice changes later through the views than in flat timing, and
+the fast view reads every input's hold 0 to 33 ps worse than the netlist.
+The slow view's input constraints equal the netlist's at the 250 ps budget,
+but at 200 ps it reads hold up to 10 ps better, and the top drives the
+slice inputs at 225 to 305 ps. The final stage's setup swaps refuse a swap
+that takes a cell on such a path under the same 12 ps
+(``top_setup_vt.tcl``), and ``RAE_BOUNDARY_HOLD_MARGIN`` reaches both
+scripts with the final stage's arguments, so that no pass's own margins
+can leave it out. On close4 of top-21, whose last two passes had no
+boundary repair, flat timing read 21 boundary hold paths under 6 ps (run
+top-21).
 
 The detailed route over the kept wires runs in a session of its own
 (``top_close_route.tcl``). Over kept wires the router stopped on
@@ -466,7 +477,23 @@ at the budget every one of the 2,416 input constraints rose, by +20.1 to
 +47.4 ps at WC, +14.6 to +34.2 ps at TC and +12.0 to +28.2 ps at BC.
 ``scan_en`` and ``test_mode`` keep the model's values: they are under a
 multicycle path in the slice's constraints, which the model leaves out and
-the top applies itself. ``slice_view_patch.py`` was seen to fail on a
+the top applies itself.
+
+Each output has a single arc in the model, written from the latest path to
+it, so timing through it reads the output's earliest change at its latest.
+Timed alone, with an ideal clock edge at the pin, 2 fF at each output and
+the block's 5% derates, slice-9's model read the earliest change of its 183
+outputs 11.9 to 24.2 ps later than its netlist and parasitics at SS and 5.0
+to 12.5 ps later at FF, while their latest change agreed within 2.3 ps. The
+earliest change is 0.900 to 0.925 times the model's arc at SS and 0.906 to
+0.932 at FF, so the top's constraints give the slice's models an early
+derate of 10% instead of 5%. With it, the views read each output's
+earliest change 0.2 to 13.9 ps earlier than the netlist at SS and 1.6 to
+9.2 ps earlier at FF (``make view-gap``, ``scripts/view_gap.py``, run
+top-22). The check fails when any output changes later in a view than in
+the netlist, as it does at the block's own 5% (all 183 outputs at both corners,
+by up to 24.2 ps). Flat timing reads the netlists, where the derate finds
+no model. ``slice_view_patch.py`` was seen to fail on a
 budget line that it does not read, on a pin without a row of constraints,
 on a library in ns, on a model that it had patched already, and on a
 constraint in the model for which the paths found none.

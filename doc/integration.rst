@@ -253,13 +253,14 @@ from the input's own paths, and each input carries its transition budget as
 ``test_mode`` keep the values of ``write_timing_model``, because their
 multicycle path is left out of the model and the top applies it itself.
 
-The slice's views read hold at the boundary better than flat timing does. On
-top-20 with slice-9, hold out of ``u_slice1`` at FF read +5.5 ps through the
-fast model and +0.3 ps in flat timing of the netlists. The plan holds the
-boundary to 6 ps of hold in flat timing, so the top's closure stage repairs
-every hold path into or out of a slice to 12 ps through the views (plan,
-section Clocking). Flat timing of the whole block (``make flat-timing``)
-judges the boundary itself.
+Each output of the slice's models has one arc, its latest path, and no
+early arc. Time hold through them with an early derate of 10% on the
+models, as the top's constraints do: at the block's 5% they read an
+output's earliest change up to 24.2 ps late at SS and 12.5 ps at FF, and at
+10% no output is late at either corner (floorplan notes, section Slice
+views). The top's closure repairs every hold path into or out of a slice
+to 12 ps through the derated models, and flat timing of the whole block
+(``make flat-timing``) holds the boundary to 6 ps (plan, section Clocking).
 
 The top's models come from ``write_timing_model`` alone, written from the
 final constraints of the flow without their driving cells, with the slice's

@@ -208,10 +208,13 @@ Clocking
   view's at the slice input transition budget of 250 ps, which each view
   gives as the input's ``max_transition`` (floorplan notes, Slice input
   transitions and Slice views).
-- Hold at the slice boundary keeps 6 ps of margin in flat timing. The views
-  read boundary hold about 5 ps better than flat timing does, so the top's
-  closure stage repairs every hold path into or out of a slice to 12 ps
-  through the views (floorplan notes, Closure).
+- Hold at the slice boundary keeps 6 ps of margin in flat timing. The
+  slice's views give each output its latest arc only, so the top's
+  constraints derate them by 10% on the early side, which puts no output
+  change later than flat timing does. Every pass of the top's closure stage
+  then repairs each hold path into or out of a slice to 12 ps through the
+  views, and the final stage's threshold swaps keep that margin (floorplan
+  notes, Slice views and Closure).
 - Clock gates are ``rae_clock_gate``, an ICG whose test enable is
   ``scan_en``, so every gated register shifts in mode ``shift``.
 - ``apb_pclk`` clocks only ``rae_apb``, the APB side of the register

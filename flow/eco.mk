@@ -41,7 +41,7 @@ ECO_MACRO_LIBS_rae_top = $(ECO_LIB_DIR)/fakeregfile_128x64.lib $(ECO_LIB_DIR)/fa
   $(RAE_SLICE_VIEWS)/rae_slice_WC.lib
 ECO_FINAL_ARGS = $(SLICE_VT) 'CORNERS=WC TC BC'
 ECO_FINAL_ARGS_rae_slice = PRE_FINAL_REPORT_TCL=$(ECO_SCRIPTS)/eco_pre_final.tcl
-ECO_FINAL_ARGS_rae_top =
+ECO_FINAL_ARGS_rae_top = RAE_BOUNDARY_HOLD_MARGIN=$(TOP_BOUNDARY_HOLD_MARGIN)
 # The top's port registers sit on clock leaves delayed or tapped early for
 # the port budgets (top_post_grt.tcl, top_close.tcl); a new register takes
 # its leaf from another register.

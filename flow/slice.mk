@@ -1,6 +1,6 @@
 .PHONY: check-slice-floorplan slice-synth slice-floorplan slice-global-place slice-place slice-abstract slice-timing
 .PHONY: slice-cts slice-grt slice-route slice-final slice-gds slice-views slice-clocks
-.PHONY: slice-views-write slice-views-ci slice-views-ci-abstract ci-slice-place check-slice-place clean-slice
+.PHONY: slice-views-write slice-views-corners slice-views-ci slice-views-ci-abstract ci-slice-place check-slice-place clean-slice
 
 # SLICE
 # ORFS reruns a stage only when its database inputs change. A stage whose own
@@ -90,7 +90,17 @@ SLICE_INPUT_SLEW = $(RAE_ROOT)/constraints/rae_slice_input_slew.sdc
 slice-views: slice-final
 	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk slice-views-write
 
+# The views are written again only when their inputs' content changes, since
+# the top's flow reads them and starts again from synthesis when they are newer.
+SLICE_VIEW_INPUTS = $(addprefix $(SLICE_RESULTS)/,6_final.odb 6_final.spef 6_final.sdc) $(SLICE_INPUT_SLEW) \
+  $(RAE_ROOT)/flow/scripts/slice_view_constraints.tcl $(RAE_ROOT)/scripts/slice_view_patch.py
 slice-views-write:
+	$(call rae_restart,$(SLICE_RESULTS)/rae_slice_BC.lib,$(SLICE_VIEW_INPUTS))
+	if [ ! -f $(SLICE_RESULTS)/rae_slice_BC.lib ]; then \
+	  $(MAKE) -f $(RAE_ROOT)/flow/flow.mk slice-views-corners; \
+	fi
+
+slice-views-corners:
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_9_view.odb
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_9_view.spef
 	for corner in WC TC BC; do \
@@ -101,7 +111,8 @@ slice-views-write:
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(RAE_ROOT)/flow/scripts/slice_view_constraints.tcl \
 	    RUN_LOG_NAME_STEM=6_9_view_constraints_$$corner CORNERS=$$corner $(SLICE_VT) && \
 	  python3 $(RAE_ROOT)/scripts/slice_view_patch.py $(SLICE_INPUT_SLEW) \
-	    $(SLICE_RESULTS)/rae_slice_$${corner}_constraints.tsv $(SLICE_RESULTS)/rae_slice_$$corner.lib || exit 1; \
+	    $(SLICE_RESULTS)/rae_slice_$${corner}_constraints.tsv $(SLICE_RESULTS)/rae_slice_$$corner.lib || \
+	    { rm -f $(SLICE_RESULTS)/rae_slice_BC.lib; exit 1; }; \
 	done
 
 # Views of the slice from its CI placement, for the top's synthesis and early

@@ -72,7 +72,11 @@ top-clean-route:
 # The final stage mends hold by threshold swaps, some to RVT, so it and every
 # later session on the top's database read RVT too, and the typical corner,
 # as the slice's final stage does.
-TOP_FINAL_ARGS = $(SLICE_VT) 'CORNERS=WC TC BC'
+# Hold paths into or out of a slice keep a margin of their own through the
+# views, in the closure's repair and in the final stage's threshold swaps
+# (floorplan notes, section Closure).
+TOP_BOUNDARY_HOLD_MARGIN = 12
+TOP_FINAL_ARGS = $(SLICE_VT) 'CORNERS=WC TC BC' RAE_BOUNDARY_HOLD_MARGIN=$(TOP_BOUNDARY_HOLD_MARGIN)
 top-final: top-route
 	$(call top_restart,6_1_fill.odb,$(addprefix $(TOP_SCRIPTS)/,unique_names.tcl top_final.tcl slice_hold_vt.tcl top_setup_vt.tcl top_final_report.tcl))
 	$(TOP_ORFS) finish 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS)
@@ -91,11 +95,10 @@ top-gds: top-final
 # the route starts again, up to TOP_CLOSE_ATTEMPTS times. The pins so found
 # (6_0_close_access.txt) belong to the edited database and are dropped with
 # it. The final stage then runs on the closed database as usual.
-# Margins: setup 25 ps, hold 5 ps, as the ECO rounds of top-19 and top-20
-# needed; the boundary's hold 12 ps, the plan's 6 ps at the slice's ports
-# plus the 5 ps by which the views read boundary hold better than flat
-# timing (top-20).
-# The stage runs three times. Its repairs are judged on placement estimates for
+# Margins: setup 25 ps and hold 5 ps, as the ECO rounds of top-19 and top-20
+# needed. The boundary's hold margin comes with the final stage's arguments,
+# so that every pass repairs to it.
+# The stage runs four times. Its repairs are judged on placement estimates for
 # the nets that they create, and on top-21 those nets, rerouted over every
 # kept wire in the crowded centre gap, came out at up to 0.5 fF/um, twice
 # the estimate: setup fell from -6.0 ps after the edits to -84.7 ps after the
@@ -106,7 +109,7 @@ top-gds: top-final
 # launch into a slice under the setup margin move to an earlier leaf of
 # their clock gate nearby, cells are sized on the extracted wires to a
 # setup margin of 10 ps and under 90% of each slew limit, and hold is
-# repaired to 5 ps as before.
+# repaired to its margins as before.
 # close3 read -7.9 ps at WC after its final stage, on four tag registers
 # into u_slice3 that it had moved by the shift needed alone; the fourth pass
 # (close4) does the same on close3's result with a cushion of 15 ps on each
@@ -118,7 +121,7 @@ TOP_CLOSE_RESULTS = $(TOP_WORK)/results/asap7/rae_top/$(TOP_CLOSE_VARIANT)
 TOP_CLOSE_LOGS = $(TOP_WORK)/logs/asap7/rae_top/$(TOP_CLOSE_VARIANT)
 TOP_CLOSE_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOSE_VARIANT)
 TOP_CLOSE_ATTEMPTS = 8
-TOP_CLOSE_MARGINS = RAE_CLOSE_SETUP_MARGIN=25 RAE_CLOSE_HOLD_MARGIN=5 RAE_CLOSE_BOUNDARY_HOLD_MARGIN=12
+TOP_CLOSE_MARGINS = RAE_CLOSE_SETUP_MARGIN=25 RAE_CLOSE_HOLD_MARGIN=5
 # The slice's views that the top reads (flow/rae_top/config.mk).
 RAE_SLICE_VIEWS ?= $(SLICE_WORK)/results/asap7/rae_slice/base
 top-close: top-final
@@ -131,7 +134,9 @@ top-close: top-final
 	  TOP_CLOSE_FROM=$(TOP_WORK)/results/asap7/rae_top/close3 'TOP_CLOSE_MARGINS=$(TOP_CLOSE_SIZE_MARGINS) RAE_CLOSE_RETAP_CUSHION=15'
 
 top-close-pass:
-	$(call rae_restart,$(TOP_CLOSE_RESULTS)/6_0_close_edit.odb,$(addprefix $(TOP_SCRIPTS)/,top_close.tcl top_extract.tcl long_wires.tcl close_sizing.tcl) $(TOP_CLOSE_FROM)/6_1_fill.odb $(wildcard $(TOP_CLOSE_FROM)/6_0_vt_swaps.txt $(TOP_CLOSE_FROM)/6_0_setup_swaps.txt) $(RAE_SLICE_VIEWS)/rae_slice_WC.lib)
+	mkdir -p $(TOP_CLOSE_RESULTS)
+	echo "$(TOP_CLOSE_MARGINS) $(TOP_FINAL_ARGS)" > $(TOP_CLOSE_RESULTS)/6_0_close_margins.txt
+	$(call rae_restart,$(TOP_CLOSE_RESULTS)/6_0_close_edit.odb,$(addprefix $(TOP_SCRIPTS)/,top_close.tcl top_extract.tcl long_wires.tcl close_sizing.tcl) $(TOP_CLOSE_RESULTS)/6_0_close_margins.txt $(TOP_CLOSE_FROM)/6_1_fill.odb $(wildcard $(TOP_CLOSE_FROM)/6_0_vt_swaps.txt $(TOP_CLOSE_FROM)/6_0_setup_swaps.txt) $(RAE_SLICE_VIEWS)/rae_slice_WC.lib)
 	if [ ! -f $(TOP_CLOSE_RESULTS)/6_0_close_edit.odb ]; then \
 	  rm -f $(TOP_CLOSE_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_0_close_access.txt && \
 	  cp $(TOP_CLOSE_FROM)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_0_close_in.odb && \

@@ -2,7 +2,7 @@ STATIC_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLAT_JOBS ?= 2
 FLAT_CORNERS ?= SS FF
 
-.PHONY: slvt-share ir-split flat-timing
+.PHONY: slvt-share ir-split flat-timing view-gap
 
 # SLVT SHARE
 # Set SLVT_SLICE_DB or SLVT_TOP_DB to judge another database than the flow's 6_final.odb.
@@ -17,3 +17,9 @@ ir-split:
 # Each corner and mode is a session of its own, FLAT_JOBS at once with one thread each.
 flat-timing:
 	python3 $(STATIC_SCRIPTS)/flat_timing.py --jobs $(FLAT_JOBS) --corners $(FLAT_CORNERS) $(FLAT_OPTIONS)
+
+# VIEW GAP
+# The slice's views against its netlist, output by output, at SS and FF, with
+# the early derate that the top's constraints give the views.
+view-gap:
+	python3 $(STATIC_SCRIPTS)/view_gap.py $(VIEW_GAP_OPTIONS)

@@ -39,13 +39,14 @@ set setup_margin [close_margin RAE_CLOSE_SETUP_MARGIN ""]
 # final stage's threshold mend could not make up for at the sequence
 # table's RAM inputs (hold -18.1 ps at BC on two endpoints).
 set hold_margin [close_margin RAE_CLOSE_HOLD_MARGIN ""]
-# With a boundary hold margin (ps), every hold path into or out of a slice
-# under it is repaired to it last. Flat timing of top-20 with slice-9 read
-# +0.3 ps of hold at FF out of u_slice1, where the top's own timing through
-# the slice's fast view read +5.5 ps, and the plan keeps 6 ps at the
-# slice's ports: the views read hold at the boundary about 5 ps better than
-# flat timing does.
-set boundary_margin [close_margin RAE_CLOSE_BOUNDARY_HOLD_MARGIN ""]
+# Every hold path into or out of a slice under the boundary's own margin
+# (ps, from the final stage's arguments) is repaired to it last. The views
+# read boundary hold better than flat timing does (floorplan notes, section
+# Closure).
+if {![info exists ::env(RAE_BOUNDARY_HOLD_MARGIN)] || ![string is double -strict $::env(RAE_BOUNDARY_HOLD_MARGIN)]} {
+  utl::error FLW 1032 "RAE_BOUNDARY_HOLD_MARGIN is not set to a number"
+}
+set boundary_margin $::env(RAE_BOUNDARY_HOLD_MARGIN)
 set size_only [close_margin RAE_CLOSE_SIZE_ONLY 0]
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -499,38 +500,58 @@ if {$hold_margin ne ""} {
   utl::info FLW 1019 [format "after the hold repair: worst hold %.1f ps, worst setup %.1f ps" \
     [worst_slack min] [worst_slack max]]
 }
-if {$boundary_margin ne ""} {
-  set slice_inputs {}
-  set slice_outputs {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "rae_slice"} {
+# BOUNDARY HOLD
+# Only the data nets of boundary paths may change here: every other net is
+# held again, since the repair would otherwise take every endpoint with a
+# net released above to the boundary's margin.
+set slice_inputs {}
+set slice_outputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "rae_slice"} {
+    continue
+  }
+  foreach pin [get_pins [$inst getName]/*] {
+    set port [get_property $pin lib_pin_name]
+    if {$port in {clk VDD VSS}} {
       continue
     }
-    foreach pin [get_pins [$inst getName]/*] {
-      set port [get_property $pin lib_pin_name]
-      if {$port in {clk VDD VSS}} {
-        continue
-      }
-      if {[get_property $pin direction] eq "input"} {
-        lappend slice_inputs $pin
-      } else {
-        lappend slice_outputs $pin
-      }
+    if {[get_property $pin direction] eq "input"} {
+      lappend slice_inputs $pin
+    } else {
+      lappend slice_outputs $pin
     }
   }
-  set released 0
-  foreach name [concat [path_nets min $boundary_margin -to $slice_inputs] \
-                       [path_nets min $boundary_margin -through $slice_outputs]] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net isDoNotTouch]} {
+}
+if {![llength $slice_inputs] || ![llength $slice_outputs]} {
+  utl::error FLW 1033 "no slice pins found for the boundary hold repair"
+}
+set boundary_nets {}
+foreach name [concat [path_nets min $boundary_margin -to $slice_inputs] \
+                     [path_nets min $boundary_margin -through $slice_outputs]] {
+  dict set boundary_nets $name 1
+}
+set released 0
+set held_again {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $boundary_nets [$net getName]]} {
+    if {[$net isDoNotTouch]} {
       $net setDoNotTouch 0
       incr released
     }
+  } elseif {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_again $net
   }
-  utl::info FLW 1028 "$released held nets released for the boundary hold repair"
-  repair_timing -hold -hold_margin $boundary_margin -setup_margin 0 -verbose
-  utl::info FLW 1029 [format "after the boundary hold repair: worst hold %.1f ps, worst setup %.1f ps" \
-    [worst_slack min] [worst_slack max]]
+}
+utl::info FLW 1028 "$released held nets released and [llength $held_again] nets held for the boundary hold repair"
+repair_timing -hold -hold_margin $boundary_margin -setup_margin 0 -verbose
+utl::info FLW 1029 [format "after the boundary hold repair: worst hold %.1f ps, worst setup %.1f ps" \
+  [worst_slack min] [worst_slack max]]
+foreach net $held_again {
+  $net setDoNotTouch 0
 }
 foreach net $held {
   $net setDoNotTouch 0

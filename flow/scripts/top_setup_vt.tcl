@@ -10,7 +10,9 @@
 #   its data path with the most hold slack swapped;
 # - each pin over the slew limit at WC gets its net's driver swapped.
 # A swap that leaves the cell's output with less hold slack than the hold
-# margin (or than it had, if less already) is taken back.
+# margin (or than it had, if less already) is taken back. On the top, a cell
+# on a hold path into or out of a slice is held to the boundary's margin
+# instead (RAE_BOUNDARY_HOLD_MARGIN), which the closure repairs to.
 #
 # As the hold mend, this runs in a session of its own: the extraction
 # reorders the routed wires of its session's database, which the final
@@ -28,11 +30,56 @@ proc rae_worst_setup {} {
   return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
 }
 
+# Output pins on hold paths into or out of a slice with less than the
+# boundary's margin and 20 ps of slack, as a dict
+proc rae_boundary_pins {} {
+  set inputs {}
+  set outputs {}
+  foreach cell [get_cells -quiet -filter "ref_name == rae_slice" *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin
+      } elseif {[get_property $pin lib_pin_name] ne "clk"} {
+        lappend inputs $pin
+      }
+    }
+  }
+  set pins {}
+  if {![llength $inputs]} {
+    return $pins
+  }
+  set limit [expr {$::rae_boundary_margin + 20.0}]
+  set paths [concat \
+    [find_timing_paths -path_delay min -to $inputs -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] \
+    [find_timing_paths -path_delay min -through $outputs -group_path_count 100000 -endpoint_path_count 1 \
+       -slack_max $limit]]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        dict set pins [get_full_name $pin] 1
+      }
+    }
+  }
+  return $pins
+}
+
 proc rae_setup_vt {} {
   set setup_margin 5.0
   set hold_margin $::env(RAE_HOLD_MARGIN)
   set swapped 0
   set refused {}
+
+  # BOUNDARY
+  set ::rae_boundary_margin 0.0
+  if {[llength [get_cells -quiet -filter "ref_name == rae_slice" *]]} {
+    if {![info exists ::env(RAE_BOUNDARY_HOLD_MARGIN)] || ![string is double -strict $::env(RAE_BOUNDARY_HOLD_MARGIN)]} {
+      utl::error FLW 976 "RAE_BOUNDARY_HOLD_MARGIN is not set to a number"
+    }
+    set ::rae_boundary_margin $::env(RAE_BOUNDARY_HOLD_MARGIN)
+  }
+  set ::rae_boundary [rae_boundary_pins]
+  utl::info FLW 977 "[dict size $::rae_boundary] pins on boundary hold paths under [expr {$::rae_boundary_margin + 20.0}] ps"
 
   # Keeps the swap of inst to master if no output of inst then has less hold
   # slack than the margin (or than before, if less already).
@@ -42,6 +89,9 @@ proc rae_setup_vt {} {
     set before 1e9
     foreach pin $outputs {
       set before [expr {min($before, [get_property $pin slack_min])}]
+      if {[dict exists $::rae_boundary [get_full_name $pin]]} {
+        set hold_margin [expr {max($hold_margin, $::rae_boundary_margin)}]
+      }
     }
     replace_cell $inst $master
     set after 1e9
@@ -56,6 +106,9 @@ proc rae_setup_vt {} {
   }
 
   for {set round 1} {$round <= 10} {incr round} {
+    if {$round > 1} {
+      set ::rae_boundary [rae_boundary_pins]
+    }
     set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack \
       -slack_max $setup_margin]
     set worst [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
