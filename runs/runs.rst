@@ -365,6 +365,17 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      - 52 router violations touching the change at the last check; 3 in the last route's own report
      - 121 cells added, 59 removed, 0 moved (0.29%)
 
+   * - top-22
+     - ``rae_top``
+     - 991dd01 (early derate of 10% on the slice's models; boundary hold repair to 12 ps in every closure pass), RTL f5fc465, slice-9 rebuilt from an empty build folder (its sign-off repeated the record)
+     - building from synthesis at this record's commit
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``
 (slice-6, slice-7 and slice-8 routed, the flow's own routing images), ``top_cts.png`` (top-4 after its
@@ -377,7 +388,8 @@ Records: ``slice-2.rst``, ``slice-6.rst``, ``slice-7.rst``, ``top-4.rst``,
 ``top-13.rst``, ``top-14.rst`` (with its own checks), ``top-15.rst``,
 ``top-16.rst``, ``top-17.rst``, ``top-18.rst``, ``top-19.rst`` and
 ``top-20.rst`` (with its own checks), ``top-21.rst`` (the flow in one
-pass, with its closure attempts), ``eco1-1.rst`` (ECO 1 on slice-9) and
+pass, with its closure attempts), ``top-22.rst`` (the slice views' early
+arcs and the boundary repair), ``eco1-1.rst`` (ECO 1 on slice-9) and
 ``eco2-1.rst`` (ECO 2 on ``close4``).
 ``top21_route.png`` and ``top21_close4_route.png`` are top-21's second and
 fourth closure passes routed.

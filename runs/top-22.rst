@@ -1,0 +1,89 @@
+top-22: the slice views' early arcs and the boundary hold repair
+================================================================
+
+top-22 is a new build of the top from synthesis (commit 991dd01, RTL
+f5fc465, twelve threads) in an empty build folder, on a slice rebuilt from
+an empty build folder at commit 0bed9fc (991dd01 changes only when the
+slice's views are written again). It carries two changes against top-21: the top's
+constraints derate the slice's models by 10% on the early side, and every
+closure pass repairs the slice boundary's hold to 12 ps.
+
+Cause
+-----
+
+Flat timing of top-21's ``close4`` with slice-9 read 21 boundary hold paths
+under the plan's 6 ps, all from a slice output register into a top
+register, and the same registers read 5.2 to 9.6 ps better at BC and 10.6
+to 18.8 ps better at WC through the slice's views (top-21). Two things
+added up:
+
+- ``make top-close`` ran the boundary repair only in its first two passes.
+  The size-only passes ``close3`` and ``close4`` replaced the whole margin
+  list, boundary margin included, with their own, so the signed-off top had
+  been repaired to 5 ps at the boundary, not 12.
+- The gap between views and flat timing is not a fixed 5 ps. Each output of
+  the slice's model has a single arc, written from the latest path to it,
+  and the early side of the top's timing reads that arc as the output's
+  earliest change.
+
+``scripts/view_gap.py`` (``make view-gap``) times the slice alone, once from
+its netlist and parasitics and once through its view, with an ideal clock
+edge at the clock pin, 2 fF at each output and 250 ps at each input. On
+the slice of this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - outputs, earliest change, view later by
+     - outputs, latest change, view later by
+     - inputs, hold, view better by
+   * - SS, 5% derates
+     - 11.9 to 24.2 ps
+     - 0.1 to 1.9 ps
+     - 0.0 ps
+   * - FF, 5% derates
+     - 5.0 to 12.5 ps
+     - 0.1 to 2.3 ps
+     - -32.8 to 0.0 ps (view worse)
+
+Without derates, the earliest change is 0.900 to 0.925 times the model's
+arc at SS and 0.906 to 0.932 at FF. At SS with 200 ps at the inputs, the
+slow view reads input hold up to 10.0 ps better than the netlist.
+
+Fix
+---
+
+- ``constraints/rae_top.sdc`` sets an early derate of 0.90 on the slice's
+  models. ``make view-gap`` then reads every output 0.2 to 13.9 ps earlier
+  than the netlist at SS and 1.6 to 9.2 ps earlier at FF, and passes. With
+  ``--early 0.95`` it fails on all 183 outputs at both corners. Sign-off's
+  early run of the top with the slice's views (``signoff run
+  signoff/rae_top.toml --early``, on top-22's synthesized netlist) passed
+  ``sdc``, ``constrained``, ``exceptions`` and ``lock``.
+- The boundary margin (12 ps: the plan's 6 ps, and 6 ps for slice inputs
+  driven faster than the slow view's budget) comes with the final stage's
+  arguments, so that every closure pass and every final stage's threshold
+  swaps see it, and ``top_close.tcl`` stops without it. The boundary repair
+  holds every net except the boundary paths' own.
+
+Slice
+-----
+
+The slice was rebuilt by ``make signoff-base`` from an empty build folder
+at commit 0bed9fc in 3 h 1 min (peak 34.0 GB; detailed route on twelve threads). Its router
+passes repeated slice-8's counts (30,344, 4,070, 3,159). Its sign-off
+(``signoff run signoff/rae_slice.toml -j 12``, without ``--record``, 20
+minutes, 12.2 GB) gave **SIGNOFF PASS**, 29 passed, and its ``record``
+check passed all 15 items: setup +11.7 ps, hold +1.7 ps and 44.1 mW, as
+recorded for slice-9. Its figures repeat slice-9's, so the documents give
+the measurements above as slice-9's.
+
+Top
+---
+
+The top's first start of this build, with the old constraints, was
+stopped at global routing when the cause above was found, and the top was
+built again from synthesis. At this record's commit it is running; its
+tree, global route, detailed route, closure, sign-off and flat timing are
+not yet done, and ECO 2 has not been made on it.

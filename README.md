@@ -12,7 +12,8 @@ The routed top of run top-21 after its fourth closure pass, `close4` (the flow's
 |---|---|---|---|
 | core clock, slice, SS with 5% OCV | setup and hold WNS 0 | setup +11.7 ps, hold +1.7 ps at FF | slice-9, commit 23dffb9; its sign-off run again with the locked die-area goals, SIGNOFF PASS |
 | core clock, top, SS with 5% OCV | setup and hold WNS 0 | setup +5.9 ps in func, +12.6 ps in shift; hold +13.0 ps at SS, +4.8 ps at FF | top-21 `close4` (make-built, scripts of commit 217d523), SIGNOFF PASS, recorded |
-| flat timing of the block | WNS 0; 6 ps of hold at the slice boundary | setup +12.6 ps at SS; hold +1.1 ps at SS, +0.5 ps at FF, both out of `u_slice1`; 21 boundary hold paths under 6 ps (18 at FF, 3 at SS) | top-21 `close4` with slice-9 (`make flat-timing`, commit fe51cbe's listing) |
+| flat timing of the block | WNS 0; 6 ps of hold at the slice boundary | setup +12.6 ps at SS; hold +1.1 ps at SS, +0.5 ps at FF, both out of `u_slice1`; 21 boundary hold paths under 6 ps (18 at FF, 3 at SS); the flow of 991dd01 addresses them, not yet measured | top-21 `close4` with slice-9 (`make flat-timing`, commit fe51cbe's listing) |
+| slice views against the slice netlist | no output's earliest change later in a view | 0.2 to 13.9 ps earlier at SS, 1.6 to 9.2 ps at FF, with the top's 10% early derate | slice-9 rebuilt (`make view-gap`, commit 991dd01) |
 | revision B slice (ECO 1) | SIGNOFF PASS; at most 2% of instances added, removed or moved | SIGNOFF PASS; setup +17.9 ps, hold +1.5 ps; 14 added, 2 removed, 0 moved of 82,657 | eco1-1, route of 090247c, recorded |
 | revision B top (ECO 2) | SIGNOFF PASS; at most 2% | not routed clean; 121 added, 59 removed, 0 moved at the edit | eco2-1 (runs/eco2-1.rst) |
 | throughput at 4 lanes | 1,000 fragments per kcycle | 1,000 | sign-off bench, slice-9 and top-20 |
@@ -31,11 +32,13 @@ The routed top of run top-21 after its fourth closure pass, `close4` (the flow's
 
 ## Status
 
-Signed off: `signoff/rae_slice.toml` (slice-9: **SIGNOFF PASS**, 29 passed), `signoff/rae_top.toml` on the make-built top, run top-21's fourth closure pass `close4` (**SIGNOFF PASS**, 29 passed, recorded in runs/signoff.csv), and revision B's slice, `signoff/rae_slice_eco1.toml` on run eco1-1 (**SIGNOFF PASS**, 29 passed, recorded: setup +17.9 ps, hold +1.5 ps, 14 cells added, 2 removed, none moved). `close4` was built by the flow's make targets from synthesis, but its four closure passes ran one at a time, with the scripts of four commits (7e871ef, be89e29, bb37b4e, 217d523), so `make signoff-base` has still not run from a clean checkout to its end. The scan flush, four-state reset, SLVT share, IR split and floorplan checks pass on `close4` and slice-9. Open, in `signoff/pending`:
+Signed off: `signoff/rae_slice.toml` (slice-9: **SIGNOFF PASS**, 29 passed), `signoff/rae_top.toml` on the make-built top, run top-21's fourth closure pass `close4` (**SIGNOFF PASS**, 29 passed, recorded in runs/signoff.csv), and revision B's slice, `signoff/rae_slice_eco1.toml` on run eco1-1 (**SIGNOFF PASS**, 29 passed, recorded: setup +17.9 ps, hold +1.5 ps, 14 cells added, 2 removed, none moved). `close4` was built by the flow's make targets from synthesis, but its four closure passes ran one at a time, with the scripts of four commits (7e871ef, be89e29, bb37b4e, 217d523). The scan flush, four-state reset, SLVT share, IR split and floorplan checks pass on `close4` and slice-9.
 
-- `make signoff-base` has not run whole from a clean checkout (a whole base run is estimated at more than one session).
-- Flat timing meets WNS 0 (setup +12.6 ps, hold +0.5 ps at FF), but 21 boundary hold paths are under the plan's 6 ps (18 at FF, 3 at SS), all from slice output registers into top registers, so `make flat-timing` fails.
-- Revision B: ECO 2 (eco2-1 on `close4`, runs/eco2-1.rst) is edited, but its route over held wires has no clean attempt yet (52 violations touching the change at its last check), so it has no GDS or sign-off, and release 1.0 has not run.
+`close4` is signed off under the constraints and closure scripts it was built with. Since commit 991dd01 the top's constraints derate the slice's models by 10% on the early side, because each model output has only its latest arc, and every closure pass repairs the slice boundary's hold to 12 ps (runs/top-22.rst). `close4`'s sign-off has not been run again under them, and the top is being built again with them (top-22). The slice, rebuilt from an empty build folder, signed off again with its recorded figures. Open, in `signoff/pending`:
+
+- `make signoff-base` has not run whole from a clean checkout: its slice part has, and its top part is running as top-22.
+- Flat timing of `close4` meets WNS 0 (setup +12.6 ps, hold +0.5 ps at FF), but 21 boundary hold paths are under the plan's 6 ps (18 at FF, 3 at SS), so `make flat-timing` fails on it. The closure passes three and four had dropped the boundary repair, and the slice models read each output's earliest change up to 24.2 ps late. top-22 has not yet reached its closure or flat timing.
+- Revision B: ECO 2 must be made again on top-22, since `close4`, its start, is replaced. Its route on `close4` (eco2-1, runs/eco2-1.rst) had no clean attempt. Release 1.0 has not run.
 
 The top's closure (runs/top-21.rst) took five attempts. The first two repaired on placement estimates and ended at -84.7 and -69.1 ps, since their new nets were routed again over the kept wires with detours. The third and fourth passes insert nothing for setup or slew. They move registers that launch into a slice onto an earlier leaf of their own clock gate nearby, and size cells on the extracted wires, which `replace_cell` keeps. They took setup to -7.9 and then +5.9 ps.
 
@@ -53,7 +56,7 @@ make signoff          # both levels to GDS and views, whole sign-off, own checks
 make model            # the Murphi models (about 8 minutes)
 ```
 
-`make signoff` runs `signoff-base` and then `signoff-revb`. `signoff-base` builds the slice to GDS and views and signs it off beside the top's build up to global route. It then takes the top through its closure stage (four passes) and signs it off, and runs the own checks: scan flush, four-state reset, SLVT share, IR split, flat timing with clock arrivals, and floorplan checks on the final databases. `signoff-revb` starts from revision A's build folder. It makes ECO 1 on the routed slice (`make eco-slice`) and signs it off, makes ECO 2 on the closed top with those views (`make eco-top`) and signs it off, then runs the scan flush, SLVT share and flat timing on revision B. A run stopped part-way goes on from its last finished stage. Every flow stage runs on 12 threads.
+`make signoff` runs `signoff-base` and then `signoff-revb`. `signoff-base` builds the slice to GDS and views and signs it off beside the top's build up to global route. It then takes the top through its closure stage (four passes) and signs it off, and runs the own checks: scan flush, four-state reset, SLVT share, IR split, flat timing with clock arrivals, the slice views against the slice netlist (`make view-gap`), and floorplan checks on the final databases. `signoff-revb` starts from revision A's build folder. It makes ECO 1 on the routed slice (`make eco-slice`) and signs it off, makes ECO 2 on the closed top with those views (`make eco-top`) and signs it off, then runs the scan flush, SLVT share and flat timing on revision B. A run stopped part-way goes on from its last finished stage. Every flow stage runs on 12 threads.
 
 CI (`bash .ci/run`) runs, in parallel: the binary32 adder unit test and `signoff run --only lock,design,bench,coverage,mutants` on both levels; revision B's patched copy (`make eco-tree`) and `signoff run --only lock,design,bench` on `signoff/rae_slice_eco1.toml` and `signoff/rae_top_eco2.toml`; and the slice flow through global placement with its checks, then `signoff run --early` on both levels. On a clean clone of commit 3716db0 it gave 4 passed, 0 failed in about 16 minutes, beside ECO 2's route.
 
