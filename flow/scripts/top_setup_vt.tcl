@@ -49,15 +49,18 @@ proc rae_boundary_pins {} {
     return $pins
   }
   set limit [expr {$::rae_boundary_margin + 20.0}]
-  set paths [concat \
-    [find_timing_paths -path_delay min -to $inputs -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] \
-    [find_timing_paths -path_delay min -through $outputs -group_path_count 100000 -endpoint_path_count 1 \
-       -slack_max $limit]]
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output"} {
-        dict set pins [get_full_name $pin] 1
+  # The path search has crashed in get_property on a session whose timing
+  # had not been updated yet, and a search leaves the paths of the one
+  # before it stale, so each is read before the next.
+  sta::worst_slack_cmd min
+  foreach search [list [list -to $inputs] [list -through $outputs]] {
+    foreach path [find_timing_paths -path_delay min {*}$search -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $limit] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          dict set pins [get_full_name $pin] 1
+        }
       }
     }
   }
