@@ -57,7 +57,9 @@ Fix
 - ``constraints/rae_top.sdc`` sets an early derate of 0.90 on the slice's
   models. ``make view-gap`` then reads every output 0.2 to 13.9 ps earlier
   than the netlist at SS and 1.6 to 9.2 ps earlier at FF, and passes. With
-  ``--early 0.95`` it fails on all 183 outputs at both corners. Sign-off's
+  ``--early 0.95`` it fails on all 183 outputs at both corners. In
+top-22's tree database the derate is seen: ``u_slice1/out_data[20]`` takes
+255.3 ps at BC, 0.90 times the model's arc. Sign-off's
   early run of the top with the slice's views (``signoff run
   signoff/rae_top.toml --early``, on top-22's synthesized netlist) passed
   ``sdc``, ``constrained``, ``exceptions`` and ``lock``.
@@ -78,6 +80,21 @@ minutes, 12.2 GB) gave **SIGNOFF PASS**, 29 passed, and its ``record``
 check passed all 15 items: setup +11.7 ps, hold +1.7 ps and 44.1 mW, as
 recorded for slice-9. Its figures repeat slice-9's, so the documents give
 the measurements above as slice-9's.
+
+Tries on the tree database
+--------------------------
+
+The new code of the closure and of the final stage's swaps was run on
+top-22's tree database (``4_1_cts.odb``, placement estimates, WC and BC) in
+sessions of its own before the stages that use it. The boundary selection
+of ``top_close.tcl`` found 672 endpoints into the slices under 12 ps at BC
+and none out of them, 836 data nets on their paths, and held the other
+51,019 nets. The final stage's ``rae_boundary_pins`` crashed openroad
+(signal 11 in ``PathExpanded``): it read the paths of its first search after
+its second had made them stale. After 7aad0ba it found 2,028 pins on
+boundary hold paths under 32 ps. These sessions read the tree database's
+own SDC without the flow's slice offsets, so their slack figures are not
+the flow's.
 
 Top
 ---
