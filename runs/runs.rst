@@ -368,10 +368,10 @@ clocks. Figures marked sign-off come from the whole sign-off run.
    * - top-22
      - ``rae_top``
      - 991dd01 (early derate of 10% on the slice's models; boundary hold repair to 12 ps in every closure pass), RTL f5fc465, slice-9 rebuilt from an empty build folder (its sign-off repeated the record)
-     - building from synthesis at this record's commit
+     - global route, stopped in its hold repair by the session's end
+     - -16.98 after the setup repair at global route (top-21 -2.72)
      - not yet
-     - not yet
-     - not yet
+     - 3,188 endpoints at BC before the repair (top-21 1,748)
      - not yet
      - not yet
      - not yet

@@ -101,6 +101,34 @@ Top
 
 The top's first start of this build, with the old constraints, was
 stopped at global routing when the cause above was found, and the top was
-built again from synthesis. At this record's commit it is running; its
-tree, global route, detailed route, closure, sign-off and flat timing are
-not yet done, and ECO 2 has not been made on it.
+built again from synthesis. The tree step gave the same slice offsets as
+top-21 (``u_slice3`` three delay buffers later, the others none) and its
+hold repair inserted 8,702 buffers. Global routing then read, against
+top-21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - top-21
+     - top-22
+   * - setup after its repair, WC
+     - -2.72 ps
+     - -16.98 ps (22 endpoints, worst ``u_slice3/in_tag[34]``)
+   * - hold before its repair, WC
+     - 519 endpoints, worst -101.5 ps
+     - 1,360 endpoints, worst -142.3 ps
+   * - hold before its repair, BC
+     - 1,748 endpoints, worst -91.0 ps
+     - 3,188 endpoints, worst -149.1 ps
+
+Its hold repair worked through about ten endpoints a minute (3,557 in
+all, worst ``u_steer/east_data[124]`` at a scan input) and was still
+running when the session ended, which stopped it. The cause of the
+difference is not known yet. On the tree database with placement
+estimates, the views' early derate at 0.90 and at 0.95 gave the same worst
+setup, worst hold and total negative hold slack, and the same setup slack
+into ``u_slice3/in_tag[34]`` (+151.6 ps), so the derate alone does not
+explain it there; the global route's own database was not yet written to
+repeat the comparison. The detailed route, closure, sign-off and flat
+timing of top-22 are not done, and ECO 2 has not been made on it.
