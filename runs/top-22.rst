@@ -124,7 +124,7 @@ top-21:
 
 Its hold repair worked through about ten endpoints a minute (3,557 in
 all, worst ``u_steer/east_data[124]`` at a scan input) and was still
-running when the session ended, which stopped it. The cause of the
+running when it was stopped at the session's end. The cause of the
 difference is not known yet. On the tree database with placement
 estimates, the views' early derate at 0.90 and at 0.95 gave the same worst
 setup, worst hold and total negative hold slack, and the same setup slack
