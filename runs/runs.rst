@@ -393,5 +393,7 @@ arcs and the boundary repair), ``eco1-1.rst`` (ECO 1 on slice-9) and
 ``eco2-1.rst`` (ECO 2 on ``close4``).
 ``top21_route.png`` and ``top21_close4_route.png`` are top-21's second and
 fourth closure passes routed.
+``top22_cts.png`` is top-22 after its tree (``4_1_cts.odb`` written to DEF
+and drawn by ``scripts/layout_picture.py``).
 ``eco1_route.png`` is eco1-1 after its third route (the flow's own routing
 image of the ECO stage's final database, scaled to 600 pixels).

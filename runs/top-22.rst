@@ -132,3 +132,7 @@ into ``u_slice3/in_tag[34]`` (+151.6 ps), so the derate alone does not
 explain it there; the global route's own database was not yet written to
 repeat the comparison. The detailed route, closure, sign-off and flat
 timing of top-22 are not done, and ECO 2 has not been made on it.
+
+``top22_cts.png`` is top-22's tree database, drawn by
+``scripts/layout_picture.py`` from its DEF: the four slices on the south
+edge, the band across the north and the centre gap with the tree's cells.
