@@ -203,6 +203,29 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental {*}$res_aware
 }
 
+# PORT BUDGETS
+# The constraints count every port budget from the clock arrival at one
+# register, the one clocked nearest the mean (at_mean_arrival), and that
+# register was chosen when the tree step read them, on placement parasitics.
+# On top-22's global route it was clocked 30 ps (BC) and 37 ps (WC) before
+# the mean, so that 1,139 fragment inputs read hold misses at BC that
+# sign-off, which chooses the register on the routed clock, would not see,
+# and the hold repair below worked on them. The design's constraints are
+# read again on global-route parasitics before the setup repair and before
+# the hold repair, after the tree's last change.
+proc read_port_budgets {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(RAE_SDC)
+  foreach clock {clk apb_pclk} {
+    set chosen [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $chosen] != 1} {
+      utl::error FLW 1221 "the constraints chose [llength $chosen] reference registers for $clock"
+    }
+    utl::info FLW 1222 "port budgets of $clock count from [lindex [split [lindex $chosen 0] ,] 1]"
+    array unset ::clock_arrival::chosen $clock,*
+  }
+}
+
 # SETUP
 # Repaired to a margin of 40 ps. On top-9, with none, setup fell from -0.9 ps
 # at global routing to -58.2 ps at WC once routed and extracted: -40.5 ps on
@@ -212,6 +235,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # hold repair below keeps the flow's margin of 0 for setup, so that it is
 # not stopped by this one.
 estimate_parasitics -global_routing
+read_port_budgets
 set flow_setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set ::env(SETUP_SLACK_MARGIN) 40
 repair_timing_helper -setup
@@ -234,9 +258,8 @@ global_route -end_incremental {*}$res_aware \
 # Where there is none, the late registers of a leaf net are split off onto a
 # buffer of their own, driven from the tap up the tree (through buffers only)
 # whose arrival comes closest to the mean.
-# The stage reads the constraints as written after the tree, without the
-# mean-arrival procedures that the design's own constraints source.
-source /opt/signoff/sdc.tcl
+# The registers' offsets are measured with the same procedures that the
+# constraints use to choose the port budgets' reference register.
 set port_window 40.0
 set port_inputs {}
 foreach port [all_inputs] {
@@ -495,6 +518,7 @@ proc count_hold {when} {
   }
 }
 estimate_parasitics -global_routing
+read_port_budgets
 count_hold "before its repair"
 global_route -start_incremental
 repair_timing_helper -hold
