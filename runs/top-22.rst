@@ -122,16 +122,75 @@ top-21:
      - 1,748 endpoints, worst -91.0 ps
      - 3,188 endpoints, worst -149.1 ps
 
-Its hold repair worked through about ten endpoints a minute (3,557 in
-all, worst ``u_steer/east_data[124]`` at a scan input) and was still
-running when it was stopped at the session's end. The cause of the
-difference is not known yet. On the tree database with placement
-estimates, the views' early derate at 0.90 and at 0.95 gave the same worst
-setup, worst hold and total negative hold slack, and the same setup slack
-into ``u_slice3/in_tag[34]`` (+151.6 ps), so the derate alone does not
-explain it there; the global route's own database was not yet written to
-repeat the comparison. The detailed route, closure, sign-off and flat
-timing of top-22 are not done, and ECO 2 has not been made on it.
+The first start's hold repair worked through about ten endpoints a
+minute (3,557 in all, worst ``u_steer/east_data[124]`` at a scan input)
+and was still running when it was stopped at the session's end.
+
+Global route, cause of the hold endpoints
+-----------------------------------------
+
+Read on a copy of the first start's database just before its hold repair
+(a variant of the stage that wrote it and stopped):
+
+- The early derate is not the cause: without it, 3,178 endpoints at BC
+  against 3,188.
+- The port budgets count from the register that the tree step chose as
+  the clock's reference (the one at the mean arrival), on placement
+  estimates. On global-route parasitics that register's clock came 30 ps
+  (BC) and 37 ps (WC) before the mean, and 1,139 of the hold endpoints
+  were inputs of the fragment ports.
+- The clock arrivals spread on global-route parasitics: at BC their mean
+  went from 382.7 to 431.8 ps and their standard deviation from 12.3 to
+  30.7 ps. The leaf nets furthest out were ``clknet_3_4_0_clk_regs``
+  (+145 ps; its loads sit beside the table RAMs at the head of the centre
+  gap, and its guides run on M4 and M5), the leaves of ``u_steer``'s east
+  clock (+126 to +149 ps), the merge's address clock (+90 ps) and the
+  ingress (+62 to +66 ps). No single wire resistance and capacitance for
+  the clock nets, of six tried, brought the per-register difference under
+  28 ps, so a calibration of the estimate would not remove it.
+
+The stage now reads the constraints again on global-route parasitics
+before its setup and hold repairs (commit 38aa14e), so that the port
+budgets count from the register at the mean on those parasitics. On the
+copy this took the BC endpoints from 3,188 to 2,639 and the WC endpoints
+from 1,360 to 705.
+
+A faster hold repair was tried on the copy: the clock nets' parasitics
+from the global route, placement estimates for the rest, and the
+resizer's hold repair in 67 s with 5,416 buffers, which left 62 endpoints
+at BC (worst -28.2 ps) after an incremental global route, but took setup
+to -79.3 ps on register-to-register paths (-68.0 ps with a setup margin
+of 40 ps; with 80 ps, 9 setup endpoints under 0, worst -43.6 ps into
+``u_slice3/in_tag[39]``, and 64 hold endpoints at BC, worst -28.2 ps). It
+was not adopted.
+
+Global route, second start
+--------------------------
+
+From the tree database with commit 38aa14e (twelve threads), 2 h 53 min,
+4.3 GB at its peak:
+
+- clock pins over 50 ps at WC: 552 pins on 89 nets (worst 678.0 ps), 7
+  pins on 2 nets at 66.2 ps after 140 leaf buffers;
+- setup after its repair (margin 40 ps): -16.98 ps at
+  ``u_slice3/in_tag[34]``, as in the first start;
+- port registers within 40.4 ps of the mean after three rounds;
+- hold before its repair: 705 endpoints at WC (worst -142.3 ps) and 2,639
+  at BC (worst -149.1 ps); the repair took 2 h 21 min over 3,175
+  endpoints under its 5 ps margin and left none at WC and 12 at BC (worst
+  -20.1 ps);
+- setup at the stage's end: WNS -67.7 ps, TNS -463.6 ps.
+
+The hold repair's buffers and the port register moves cost setup; the
+closure stage after the route repairs setup to its margin on extracted
+parasitics.
+
+The flow was then started again in a new checkout. The constraints'
+commit (991dd01) is dated after the synthesis that had read its content,
+so the flow's make redid synthesis and floorplan; their databases came
+out with the same checksums as before, the run was stopped, the stages'
+files were dated back in order, and the route started from the global
+route's database.
 
 ``top22_cts.png`` is top-22's tree database, drawn by
 ``scripts/layout_picture.py`` from its DEF: the four slices on the south
