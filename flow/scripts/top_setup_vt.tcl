@@ -129,7 +129,10 @@ proc rae_setup_vt {} {
         if {[get_full_name $pin] eq $start} {
           set on_data 1
         }
-        if {!$on_data || [get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell]} {
+        # A port of the design is no cell's pin (get_cells names the cell
+        # that drives it): an output port ends a path at the top.
+        if {!$on_data || [get_property $pin direction] ne "output" || [get_property $pin is_port]
+            || [catch {get_cells -of_objects $pin} cell]} {
           continue
         }
         lappend cells [list [get_full_name $cell] [get_full_name $pin]]
