@@ -368,12 +368,12 @@ clocks. Figures marked sign-off come from the whole sign-off run.
    * - top-22
      - ``rae_top``
      - 991dd01 (early derate of 10% on the slice's models; boundary hold repair to 12 ps in every closure pass), RTL f5fc465, slice-9 rebuilt from an empty build folder (its sign-off repeated the record)
-     - global route, stopped in its hold repair by the session's end
-     - -16.98 after the setup repair at global route (top-21 -2.72)
+     - global route (second start, 38aa14e), detailed route, final stage, closure passes ``close`` and ``close2`` routed and finished, ``close3`` routing; no sign-off yet
+     - -16.98 after the setup repair at global route (top-21 -2.72); -58.5 final stage; -62.4 ``close``; -52.0 ``close2`` (final reports, WC)
      - not yet
-     - 3,188 endpoints at BC before the repair (top-21 1,748)
+     - -4.5 at WC, ``close2`` final report (a boundary path out of ``u_slice0``)
      - not yet
-     - not yet
+     - 0 router violations (route, ``close``, ``close2``)
      - not yet
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),

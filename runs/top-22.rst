@@ -192,6 +192,90 @@ out with the same checksums as before, the run was stopped, the stages'
 files were dated back in order, and the route started from the global
 route's database.
 
+Detailed route
+--------------
+
+Routed clean in 54 minutes on twelve threads (25,762 violations after the
+first pass, then 4,336, 3,193, 85, 19, 17, 17, seven passes at 1, two at
+2, then 0), 33.3 GB at its peak, no antenna violation; wire length
+1,255,266 um.
+
+Final stage
+-----------
+
+The first start stopped in the threshold mend's session on ``STA-2200``: a
+hold path under the margin ended at the output port ``lw_data[334]``, and
+the mend took the port for a cell's pin (``get_cells`` names the cell that
+drives a port). The mends now skip ports on a path's points (commit
+0af2ade), and the stage started again from the route.
+
+The second start (its report, ``6_corners.rpt``):
+
+- clock-pin slew at TC: worst 46.9 ps, no swap needed;
+- hold mend: 815 endpoints under the 5 ps margin at first (worst
+  -28.6 ps); 1,175 threshold swaps over seven rounds left 10 endpoints
+  under 0 ps; setup then read -139.1 ps at WC;
+- setup and slew mend: 94 swaps for setup and 45 for slew, 2 refused for
+  hold;
+- WC: setup -58.5 ps (TNS -379.8 ps), hold -6.0 ps; TC: setup +132.2 ps,
+  hold +5.2 ps; BC: setup +195.0 ps, hold -7.0 ps.
+
+The worst setup path runs from the core reset synchronizer's output
+register into ``u_slice0/rst_n``: the global route's hold repair put a
+120 ps hold buffer (``HB4xp67``) on that register's output net, ahead of
+the split between the slices' resets and the top's own registers
+(``u_credit``), whose hold it was for.
+
+Closure, first pass
+-------------------
+
+``close`` on the final database above:
+
+- port registers 63.1 ps from the mean at worst, 29 leaf nets with early
+  ones; the core reset synchronizer's output register 21.9 ps from the
+  mean with no register near the mean within 30 um (``FLW-0949``);
+- clock pins at TC: worst 46.9 ps, 6 nets over 45 ps, 5 leaf buffers;
+- 439 nets near or over a design rule; 319 data nets of 89 setup
+  endpoints under 25 ps (worst -57.9 ps), then 720 data nets of 309 hold
+  endpoints under 5 ps (worst -64.2 ps once the setup repair had run), and
+  105 of 40 boundary endpoints under 12 ps;
+- after the repairs, on placement estimates for the new nets: setup
+  -24.5 ps at WC, hold -5.6 / +8.7 / +5.0 ps at WC / TC / BC; 695 new
+  cells, 2,026 nets touched, 1,331 of them unwired.
+
+Its route over the kept wires stopped four times on ``DRT-1231`` in the
+router's second or third pass, each time at one more pin
+(``u_steer/east_data[47]/D``, ``u_steer/east_data[475]/SI``,
+``u_merge/g_slice[3].data[79]/SI``, ``u_seq_check/t2_data[78]/SI``),
+whose nets were then unwired too; the fifth attempt routed clean. Its
+final stage read setup -62.4 ps at WC (TNS -803.6 ps) after 168 setup
+swaps, and hold -3.6 / +9.2 / +1.5 ps at WC / TC / BC.
+
+Closure, second and third passes
+--------------------------------
+
+- ``close2``: after its repairs, on placement estimates, setup -54.0 ps
+  and hold -3.2 ps at WC; 78 new cells, 306 nets touched, 228 of them
+  unwired; routed clean at the first attempt. Its final stage: WC setup
+  -52.0 ps (TNS -540.2 ps) into ``u_slice3``'s tag inputs from
+  ``u_steer/east_tag[36]``, hold -4.5 ps; TC setup +141.6 ps, hold
+  +9.3 ps; BC setup +208.2 ps, hold +3.3 ps. The WC hold path runs out of
+  ``u_slice0`` into ``u_merge/g_slice[0].data[42]``. Each pass lists the
+  boundary paths out of the slices under 12 ps (40 in ``close``, 3 in
+  ``close2``, 5 in ``close3``) and repairs them with every other net
+  held, yet the worst hold at WC stayed at -3.2 to -4.5 ps through the
+  three passes; why the repair leaves it is not yet known.
+- ``close3`` (size-only): cells sized in two rounds, setup -47.4 ps short
+  at first, -11.8 ps after the sizing on the extracted wires; hold
+  repaired at 17 endpoints (worst -69.7 ps before), -4.1 ps after; 5
+  boundary endpoints under 12 ps; 27 new cells, 94 nets touched. Its
+  route's first attempt stopped on ``DRT-1231`` at
+  ``u_seq_check/t2_data[411]/D``, and the second attempt was running at
+  this record's writing.
+
+``close4``, the top's sign-off, flat timing and ECO 2 on top-22 are not
+done yet.
+
 ``top22_cts.png`` is top-22's tree database, drawn by
 ``scripts/layout_picture.py`` from its DEF: the four slices on the south
 edge, the band across the north and the centre gap with the tree's cells.
