@@ -421,7 +421,10 @@ foreach kind {max_slew max_capacitance} {
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
-      dict set selected [get_full_name $net] 1
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net ne "NULL"} {
+        dict set selected [$db_net getName] 1
+      }
     }
   }
 }
@@ -430,7 +433,8 @@ utl::info FLW 1005 [format "%d nets with a pin over %.0f ps of slew or over its 
   [dict size $selected] [expr {$limit * (1.0 - $select_margin / 100.0)}]]
 
 # The data nets of the paths under the setup or hold margin: the nets that
-# the outputs on each path drive, clock nets aside.
+# the outputs on each path drive, clock nets aside, by their names in the
+# database.
 proc path_nets {kind margin args} {
   set paths [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 \
     -sort_by_slack -slack_max $margin {*}$args]
@@ -445,12 +449,14 @@ proc path_nets {kind margin args} {
       if {$net eq ""} {
         continue
       }
-      set name [get_full_name $net]
-      set db_net [[ord::get_db_block] findNet $name]
+      # The database's own name: it escapes a bus bit's brackets
+      # (beat_data\[42\]), the timer's does not, and findNet or a compare
+      # with getName on the timer's name misses every such net.
+      set db_net [sta::sta_to_db_net $net]
       if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
         continue
       }
-      dict set nets $name 1
+      dict set nets [$db_net getName] 1
     }
   }
   utl::info FLW 1015 [format "%d endpoints under %s ps of %s slack (worst %.1f ps); %d data nets on their paths" \
