@@ -264,14 +264,40 @@ Closure, second and third passes
   boundary paths out of the slices under 12 ps (40 in ``close``, 3 in
   ``close2``, 5 in ``close3``) and repairs them with every other net
   held, yet the worst hold at WC stayed at -3.2 to -4.5 ps through the
-  three passes; why the repair leaves it is not yet known.
+  three passes (cause below).
 - ``close3`` (size-only): cells sized in two rounds, setup -47.4 ps short
   at first, -11.8 ps after the sizing on the extracted wires; hold
   repaired at 17 endpoints (worst -69.7 ps before), -4.1 ps after; 5
   boundary endpoints under 12 ps; 27 new cells, 94 nets touched. Its
   route's first attempt stopped on ``DRT-1231`` at
-  ``u_seq_check/t2_data[411]/D``, and the second attempt was running at
-  this record's writing.
+  ``u_seq_check/t2_data[411]/D`` and the second routed clean. Its final
+  stage: WC setup -17.6 ps (TNS -25.5 ps), hold -4.6 ps on the same path
+  out of ``u_slice0``; TC +141.7 / +9.3 ps; BC +208.3 / +4.9 ps.
+
+Closure, the boundary net that was never freed
+----------------------------------------------
+
+On ``close3``'s final database with its extraction, the path into
+``u_merge/g_slice[0].data[42]`` reads -4.6 ps at WC, +9.6 ps at TC and
++11.8 ps at BC: the slice's output ``out_data[42]`` drives the net
+``beat_data[42]`` (25.2 fF, 32.4 ps of wire) straight into the merge
+register. With every other net held, the resizer's hold repair to 12 ps
+put one buffer on it and cleared it. In ``close3``'s boundary repair it
+made no move in over 260 iterations: the selection took each net's name
+from the timer (``beat_data[42]``) and looked it up in the database, whose
+name escapes the brackets (``beat_data\[42\]``; ``findNet`` on the
+timer's name returns nothing), so every net with such a name, the bus-bit
+nets between modules among them, was dropped from the setup, hold and
+boundary selections and stayed held. The selection
+now takes the database's own net (commit d109cb9).
+
+``close4`` of the passes above was stopped, and the closure started again
+from the final stage with the fix. Its first pass, after the repairs on
+placement estimates: WC setup -24.5 ps and hold +12.2 ps (the old first
+pass: -24.5 and -5.6 ps), TC hold +9.9 ps, BC hold +5.0 ps; 144 data nets
+of 39 boundary endpoints under 12 ps (105 before), 173 held nets released
+for the hold repair (127 before); 731 new cells, 2,136 nets touched. Its
+route was running at this record's writing.
 
 ``close4``, the top's sign-off, flat timing and ECO 2 on top-22 are not
 done yet.
