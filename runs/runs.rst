@@ -368,12 +368,12 @@ clocks. Figures marked sign-off come from the whole sign-off run.
    * - top-22
      - ``rae_top``
      - 991dd01 (early derate of 10% on the slice's models; boundary hold repair to 12 ps in every closure pass), RTL f5fc465, slice-9 rebuilt from an empty build folder (its sign-off repeated the record)
-     - global route (second start, 38aa14e), detailed route, final stage, closure passes ``close`` and ``close2`` routed and finished, ``close3`` routing; no sign-off yet
-     - -16.98 after the setup repair at global route (top-21 -2.72); -58.5 final stage; -62.4 ``close``; -52.0 ``close2`` (final reports, WC)
+     - global route (second start, 38aa14e), detailed route, final stage, closure passes ``close`` to ``close3`` routed and finished; ``close4`` stopped, and the closure started again with the net selection fix d109cb9 (stopped in its first pass's route at the session's end); no sign-off yet
+     - -16.98 after the setup repair at global route (top-21 -2.72); -58.5 final stage; -62.4 ``close``; -52.0 ``close2``; -17.6 ``close3`` (final reports, WC)
      - not yet
-     - -4.5 at WC, ``close2`` final report (a boundary path out of ``u_slice0``)
+     - -4.6 at WC, ``close3`` final report (a boundary path out of ``u_slice0`` whose net the selection missed)
      - not yet
-     - 0 router violations (route, ``close``, ``close2``)
+     - 0 router violations (route, ``close`` to ``close3``)
      - not yet
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
@@ -394,6 +394,8 @@ arcs and the boundary repair), ``eco1-1.rst`` (ECO 1 on slice-9) and
 ``top21_route.png`` and ``top21_close4_route.png`` are top-21's second and
 fourth closure passes routed.
 ``top22_cts.png`` is top-22 after its tree (``4_1_cts.odb`` written to DEF
-and drawn by ``scripts/layout_picture.py``).
+and drawn by ``scripts/layout_picture.py``), ``top22_close3_route.png`` its
+third closure pass routed (the flow's own routing image, before the net
+selection fix).
 ``eco1_route.png`` is eco1-1 after its third route (the flow's own routing
 image of the ECO stage's final database, scaled to 600 pixels).

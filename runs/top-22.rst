@@ -297,10 +297,16 @@ placement estimates: WC setup -24.5 ps and hold +12.2 ps (the old first
 pass: -24.5 and -5.6 ps), TC hold +9.9 ps, BC hold +5.0 ps; 144 data nets
 of 39 boundary endpoints under 12 ps (105 before), 173 held nets released
 for the hold repair (127 before); 731 new cells, 2,136 nets touched. Its
-route was running at this record's writing.
+route's first attempt stopped on ``DRT-1231`` at
+``u_steer/east_data[47]/D``, as in the earlier start, and the run was
+stopped at the session's end during the second attempt.
 
 ``close4``, the top's sign-off, flat timing and ECO 2 on top-22 are not
 done yet.
+
+``top22_close3_route.png`` is the flow's own routing image of the earlier
+``close3``'s final database (before the selection fix), scaled to 1,200
+pixels.
 
 ``top22_cts.png`` is top-22's tree database, drawn by
 ``scripts/layout_picture.py`` from its DEF: the four slices on the south
