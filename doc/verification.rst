@@ -837,15 +837,24 @@ insertion delay and spread of the top's own registers and of each slice's,
 and each slice's mean against the top's; it fails when a register has no
 clock arrival.
 
-Note that ``at_mean_arrival`` takes the mean over every register in the flat
-session, slice registers included, while the top's own sign-off run counts
-only the top's registers. Port budgets can therefore differ by a few
-picoseconds from the top's run, which judges them.
+The constraints count each port budget from the register nearest the mean
+clock arrival (``at_mean_arrival``). The top's flow, its sign-off and its
+hand-off constraints read the slices and the RAMs as macros and leave their
+registers out of that mean. Read flat, the slices' registers would join it
+and move the reference: on top-22's first closure pass the mean of ``clk``
+at SS fell from 711.2 ps (the clock pins outside the slices) to 670.4 ps, and
+an input's hold path into ``u_regs`` read -38.6 ps instead of +2.8 ps. So the
+check sources sign-off's helper once, keeps only the top's own registers in
+its list (no slice's, no RAM's), and reads the constraints without their
+first line, which would source the helper again. It stops when that line is
+not the first or when the list has nothing to leave out. The reference
+register is still chosen for each corner, as sign-off chooses it.
 
-A session takes about 25 minutes and 13 GB on the placed databases (330,000
-cells), most of it in reading the SDC and in the first full timing update.
-The four sessions of SS and FF take about 50 minutes two at a time
-(``FLAT_JOBS``), and TT is added with ``FLAT_CORNERS="SS TT FF"``.
+On the routed databases of top-22's first closure pass with slice-9
+(388,000 cells) a session took 5.5 to 6 minutes, four at a time; on the
+placed databases of earlier runs (330,000 cells) it took about 25 minutes
+and 13 GB. Two sessions run at a time by default (``FLAT_JOBS``), and TT is
+added with ``FLAT_CORNERS="SS TT FF"``.
 
 Each check was seen to fail on a bad input:
 
@@ -855,7 +864,9 @@ Each check was seen to fail on a bad input:
 - ``ir-split`` on a report whose slice drop was 0.62%, on a report from a
   run that left out ``ir``, on an early run's report, and on the current
   reports, whose ``ir`` checks could not run for want of a final database.
-- ``flat-timing`` with the SPEF of ``u_slice2`` missing (stopped after the
+- ``flat-timing`` on a copy of the constraints whose first line had a
+  comment added (stopped after the parasitics were read, 116 s), with the
+  SPEF of ``u_slice2`` missing (stopped after the
   parasitics were read, 40 s), with three nets taken out of the SPEF of
   ``u_slice1`` (three loaded nets reported without parasitics), and on the
   placed databases, whose negative slack it reports.

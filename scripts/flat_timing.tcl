@@ -76,6 +76,15 @@ foreach slice $slices {
     error "$slice is bound to a library cell, not to the slice netlist"
   }
 }
+# The slice that holds a pin, or top.
+proc owner {pin} {
+  foreach slice $::slices {
+    if {[string match $slice/* [get_full_name $pin]]} {
+      return $slice
+    }
+  }
+  return top
+}
 figure slice_instances [llength $slices]
 figure cells [llength [get_cells -hierarchical *]]
 stamp netlists
@@ -121,8 +130,52 @@ set ::env(SIGNOFF_CORNER) $corner
 # ahead of the SDC, whose global derates leave them standing, so that the delays are found once.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+# PORT BUDGETS
+# The constraints count every port budget from the register nearest the mean
+# clock arrival (sign-off's at_mean_arrival). The top's flow, its sign-off and
+# its hand-off constraints read the slices and the RAMs as macros, whose
+# registers are left out of that mean. Read flat, the slices' registers would
+# join it: on top-22's first closure pass the mean of clk at SS moved from
+# 711.2 ps (the clock pins outside the slices) to 670.4 ps, and every input's
+# hold budget 41 ps early with it. So sign-off's helper is sourced here once, its list of
+# registers keeps the top's own (not a slice's, not a RAM's), and the
+# constraints are read without their first line, which sources the helper
+# again.
 cd $root
-read_sdc constraints/rae_top.sdc
+set sdc_lines [split [read [set stream [open constraints/rae_top.sdc]]] \n]
+close $stream
+set helper {source /opt/signoff/sdc.tcl}
+if {[string trim [lindex $sdc_lines 0]] ne $helper} {
+  error "constraints/rae_top.sdc does not begin with '$helper'"
+}
+source /opt/signoff/sdc.tcl
+if {[info commands ::clock_arrival::latencies] eq ""} {
+  error "sign-off's SDC helper has no ::clock_arrival::latencies"
+}
+rename ::clock_arrival::latencies ::clock_arrival::latencies_flat
+proc ::clock_arrival::latencies {{skip {}}} {
+  set found {}
+  set left 0
+  dict for {clock pins} [latencies_flat $skip] {
+    dict for {pin corners} $pins {
+      if {[owner $pin] ne "top" || [string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        incr left
+        continue
+      }
+      dict set found $clock $pin $corners
+    }
+  }
+  if {!$left || ![dict size $found]} {
+    error "port budgets: $left clock pins left out and [dict size $found] clocks kept; the register list is not the flat one"
+  }
+  puts "port budgets: $left clock pins of the slices and RAMs left out of the mean arrival"
+  return $found
+}
+set sdc_copy [file join $out rae_top_top_mean.sdc]
+set stream [open $sdc_copy w]
+puts $stream [join [lrange $sdc_lines 1 end] \n]
+close $stream
+read_sdc $sdc_copy
 
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
@@ -182,14 +235,6 @@ foreach slice $slices {
   set pins [get_pins -filter "name != clk" $slice/*]
   lappend inputs {*}[get_pins -filter "direction == input" $pins]
   lappend outputs {*}[get_pins -filter "direction == output" $pins]
-}
-proc owner {pin} {
-  foreach slice $::slices {
-    if {[string match $slice/* [get_full_name $pin]]} {
-      return $slice
-    }
-  }
-  return top
 }
 
 sta::set_report_path_format full_clock_expanded
