@@ -390,7 +390,23 @@ capacitance limit, the data nets of every setup path under 25 ps and every
 hold path under 5 ps, while every other net is held (``dont_touch``) and
 keeps its wire. Last, every hold path into or out of a slice under 12 ps is
 repaired on its own data nets, with all others held. Each of the four
-passes makes this boundary repair, the size-only ones included. A whole
+passes of ``top_close.tcl`` makes this boundary repair, the size-only ones
+included.
+
+Between the third and the last of those passes, a shift pass
+(``top_skew.tcl``) on its own extraction clocks each slice whose inputs
+keep less than 10 ps of setup at WC later, by ``BUFx4`` delay buffers ahead
+of its trunk buffer, as the tree step does on placement parasitics (section
+Clock trees), as many as bring the inputs to 10 ps, and no more than the
+setup slack of the slice's outputs at WC and the hold slack of its inputs
+at BC allow (each buffer about 26 ps at WC and 13 ps at BC, the inputs
+keeping the boundary's 12 ps). On top-22 the views read the tag inputs of
+``u_slice3`` and ``u_slice2`` up to 57 ps short at WC after the second
+pass: their launch registers sit on the late leaves of ``u_steer``'s east
+gate (``east_tag[34]`` is clocked at 893 ps at WC), and some have no earlier leaf
+within 40 um to move to, while the two slices' outputs kept over 240 ps of
+setup and their inputs over 55 ps of hold at BC. The pass routes only the
+trunk nets that it splits. A whole
 detailed route from the guides moved nets by up to 50 ps on this top
 (top-13, top-16), more than the hold margin at FF can take.
 

@@ -199,7 +199,9 @@ Clocking
   to the four slice clock pins and the top's registers, balanced against the
   routed slice's insertion delay as measured flat at each corner. A slice
   whose inputs keep less setup slack than its outputs is then clocked up to
-  four delay buffers later (floorplan notes, Clock trees). Each slice builds
+  four delay buffers later, and the closure's shift pass clocks a slice
+  later again where the routed views read its inputs short (floorplan
+  notes, Clock trees and Closure). Each slice builds
   its own tree from its north pin. SRAM clock pins hang on the register tree.
 - Slice timing views are written one corner per session from an SDC without
   ``set_driving_cell``, because the clock port's driving cell otherwise adds

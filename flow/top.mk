@@ -98,7 +98,8 @@ top-gds: top-final
 # Margins: setup 25 ps and hold 5 ps, as the ECO rounds of top-19 and top-20
 # needed. The boundary's hold margin comes with the final stage's arguments,
 # so that every pass repairs to it.
-# The stage runs four times. Its repairs are judged on placement estimates for
+# The stage runs five times, the fourth with its own edit (the shift pass
+# below). Its repairs are judged on placement estimates for
 # the nets that they create, and on top-21 those nets, rerouted over every
 # kept wire in the crowded centre gap, came out at up to 0.5 fF/um, twice
 # the estimate: setup fell from -6.0 ps after the edits to -84.7 ps after the
@@ -110,10 +111,18 @@ top-gds: top-final
 # their clock gate nearby, cells are sized on the extracted wires to a
 # setup margin of 10 ps and under 90% of each slew limit, and hold is
 # repaired to its margins as before.
-# close3 read -7.9 ps at WC after its final stage, on four tag registers
-# into u_slice3 that it had moved by the shift needed alone; the fourth pass
-# (close4) does the same on close3's result with a cushion of 15 ps on each
-# move.
+# On top-21, close3 read -7.9 ps at WC after its final stage, on four tag
+# registers into u_slice3 that it had moved by the shift needed alone. On
+# top-22 the views read the tag inputs of u_slice3 and u_slice2 short by up
+# to 57 ps at WC after close2 (their launch registers sit on the late leaves
+# of u_steer's east gate, and some have no earlier leaf within 40 um), while
+# their outputs kept over 240 ps and their inputs over 55 ps of hold at BC.
+# So the shift pass (top_skew.tcl) clocks each slice whose inputs keep less
+# than 10 ps of setup later by delay buffers ahead of its trunk buffer, as
+# the tree step does on placement parasitics, within its outputs' setup and
+# its inputs' hold at the boundary's margin. The last pass (close4) sizes
+# and retaps again on the shift pass's result, with a cushion of 15 ps on
+# each move.
 TOP_CLOSE_VARIANT = close4
 TOP_CLOSE_SIZE_MARGINS = RAE_CLOSE_SIZE_ONLY=1 RAE_CLOSE_SETUP_MARGIN=10 RAE_CLOSE_HOLD_MARGIN=5
 TOP_CLOSE_FROM = $(TOP_RESULTS)
@@ -121,6 +130,8 @@ TOP_CLOSE_RESULTS = $(TOP_WORK)/results/asap7/rae_top/$(TOP_CLOSE_VARIANT)
 TOP_CLOSE_LOGS = $(TOP_WORK)/logs/asap7/rae_top/$(TOP_CLOSE_VARIANT)
 TOP_CLOSE_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOSE_VARIANT)
 TOP_CLOSE_ATTEMPTS = 8
+# The edit script of a pass: top_close.tcl, or top_skew.tcl for the shift pass.
+TOP_CLOSE_EDIT = top_close.tcl
 TOP_CLOSE_MARGINS = RAE_CLOSE_SETUP_MARGIN=25 RAE_CLOSE_HOLD_MARGIN=5
 # The slice's views that the top reads (flow/rae_top/config.mk).
 RAE_SLICE_VIEWS ?= $(SLICE_WORK)/results/asap7/rae_slice/base
@@ -130,13 +141,16 @@ top-close: top-final
 	  TOP_CLOSE_FROM=$(TOP_WORK)/results/asap7/rae_top/close
 	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-close-pass TOP_CLOSE_VARIANT=close3 \
 	  TOP_CLOSE_FROM=$(TOP_WORK)/results/asap7/rae_top/close2 'TOP_CLOSE_MARGINS=$(TOP_CLOSE_SIZE_MARGINS)'
+	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-close-pass TOP_CLOSE_VARIANT=shift \
+	  TOP_CLOSE_FROM=$(TOP_WORK)/results/asap7/rae_top/close3 TOP_CLOSE_EDIT=top_skew.tcl \
+	  'TOP_CLOSE_MARGINS=RAE_SKEW_SETUP_MARGIN=10'
 	$(MAKE) -f $(RAE_ROOT)/flow/flow.mk top-close-pass TOP_CLOSE_VARIANT=close4 \
-	  TOP_CLOSE_FROM=$(TOP_WORK)/results/asap7/rae_top/close3 'TOP_CLOSE_MARGINS=$(TOP_CLOSE_SIZE_MARGINS) RAE_CLOSE_RETAP_CUSHION=15'
+	  TOP_CLOSE_FROM=$(TOP_WORK)/results/asap7/rae_top/shift 'TOP_CLOSE_MARGINS=$(TOP_CLOSE_SIZE_MARGINS) RAE_CLOSE_RETAP_CUSHION=15'
 
 top-close-pass:
 	mkdir -p $(TOP_CLOSE_RESULTS)
 	echo "$(TOP_CLOSE_MARGINS) $(TOP_FINAL_ARGS)" > $(TOP_CLOSE_RESULTS)/6_0_close_margins.txt
-	$(call rae_restart,$(TOP_CLOSE_RESULTS)/6_0_close_edit.odb,$(addprefix $(TOP_SCRIPTS)/,top_close.tcl top_extract.tcl long_wires.tcl close_sizing.tcl) $(TOP_CLOSE_RESULTS)/6_0_close_margins.txt $(TOP_CLOSE_FROM)/6_1_fill.odb $(wildcard $(TOP_CLOSE_FROM)/6_0_vt_swaps.txt $(TOP_CLOSE_FROM)/6_0_setup_swaps.txt) $(RAE_SLICE_VIEWS)/rae_slice_WC.lib)
+	$(call rae_restart,$(TOP_CLOSE_RESULTS)/6_0_close_edit.odb,$(addprefix $(TOP_SCRIPTS)/,$(TOP_CLOSE_EDIT) top_extract.tcl long_wires.tcl close_sizing.tcl) $(TOP_CLOSE_RESULTS)/6_0_close_margins.txt $(TOP_CLOSE_FROM)/6_1_fill.odb $(wildcard $(TOP_CLOSE_FROM)/6_0_vt_swaps.txt $(TOP_CLOSE_FROM)/6_0_setup_swaps.txt) $(RAE_SLICE_VIEWS)/rae_slice_WC.lib)
 	if [ ! -f $(TOP_CLOSE_RESULTS)/6_0_close_edit.odb ]; then \
 	  rm -f $(TOP_CLOSE_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_0_close_access.txt && \
 	  cp $(TOP_CLOSE_FROM)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_0_close_in.odb && \
@@ -144,7 +158,7 @@ top-close-pass:
 	  cp $(TOP_CLOSE_FROM)/1_2_yosys.v $(TOP_CLOSE_FROM)/1_2_yosys.sdc $(TOP_CLOSE_RESULTS)/ && \
 	  cat /dev/null $(wildcard $(TOP_CLOSE_FROM)/6_0_vt_swaps.txt $(TOP_CLOSE_FROM)/6_0_setup_swaps.txt) \
 	    > $(TOP_CLOSE_RESULTS)/6_0_close_in_swaps.txt && \
-	  $(TOP_CLOSE_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_close.tcl RUN_LOG_NAME_STEM=6_0_close \
+	  $(TOP_CLOSE_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/$(TOP_CLOSE_EDIT) RUN_LOG_NAME_STEM=6_0_close \
 	    'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS) $(TOP_CLOSE_MARGINS) || exit 1; \
 	fi
 	$(call rae_restart,$(TOP_CLOSE_RESULTS)/6_1_fill.odb,$(TOP_SCRIPTS)/top_close_route.tcl $(TOP_CLOSE_RESULTS)/6_0_close_edit.odb)

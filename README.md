@@ -56,7 +56,7 @@ make signoff          # both levels to GDS and views, whole sign-off, own checks
 make model            # the Murphi models (about 8 minutes)
 ```
 
-`make signoff` runs `signoff-base` and then `signoff-revb`. `signoff-base` builds the slice to GDS and views and signs it off beside the top's build up to global route. It then takes the top through its closure stage (four passes) and signs it off, and runs the own checks: scan flush, four-state reset, SLVT share, IR split, flat timing with clock arrivals, the slice views against the slice netlist (`make view-gap`), and floorplan checks on the final databases. `signoff-revb` starts from revision A's build folder. It makes ECO 1 on the routed slice (`make eco-slice`) and signs it off, makes ECO 2 on the closed top with those views (`make eco-top`) and signs it off, then runs the scan flush, SLVT share and flat timing on revision B. A run stopped part-way goes on from its last finished stage. Every flow stage runs on 12 threads.
+`make signoff` runs `signoff-base` and then `signoff-revb`. `signoff-base` builds the slice to GDS and views and signs it off beside the top's build up to global route. It then takes the top through its closure stage (five passes) and signs it off, and runs the own checks: scan flush, four-state reset, SLVT share, IR split, flat timing with clock arrivals, the slice views against the slice netlist (`make view-gap`), and floorplan checks on the final databases. `signoff-revb` starts from revision A's build folder. It makes ECO 1 on the routed slice (`make eco-slice`) and signs it off, makes ECO 2 on the closed top with those views (`make eco-top`) and signs it off, then runs the scan flush, SLVT share and flat timing on revision B. A run stopped part-way goes on from its last finished stage. Every flow stage runs on 12 threads.
 
 CI (`bash .ci/run`) runs, in parallel: the binary32 adder unit test and `signoff run --only lock,design,bench,coverage,mutants` on both levels; revision B's patched copy (`make eco-tree`) and `signoff run --only lock,design,bench` on `signoff/rae_slice_eco1.toml` and `signoff/rae_top_eco2.toml`; and the slice flow through global placement with its checks, then `signoff run --early` on both levels. On a clean clone of commit 3716db0 it gave 4 passed, 0 failed in about 16 minutes, beside ECO 2's route.
 
