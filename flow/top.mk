@@ -77,8 +77,9 @@ top-clean-route:
 # (floorplan notes, section Closure).
 TOP_BOUNDARY_HOLD_MARGIN = 12
 TOP_FINAL_ARGS = $(SLICE_VT) 'CORNERS=WC TC BC' RAE_BOUNDARY_HOLD_MARGIN=$(TOP_BOUNDARY_HOLD_MARGIN)
+TOP_FINAL_SCRIPTS = $(addprefix $(TOP_SCRIPTS)/,unique_names.tcl top_final.tcl slice_hold_vt.tcl top_setup_vt.tcl top_final_report.tcl)
 top-final: top-route
-	$(call top_restart,6_1_fill.odb,$(addprefix $(TOP_SCRIPTS)/,unique_names.tcl top_final.tcl slice_hold_vt.tcl top_setup_vt.tcl top_final_report.tcl))
+	$(call top_restart,6_1_fill.odb,$(TOP_FINAL_SCRIPTS))
 	$(TOP_ORFS) finish 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS)
 
 top-gds: top-final
@@ -175,7 +176,12 @@ top-close-pass:
 	  test -f $(TOP_CLOSE_RESULTS)/6_1_fill.odb || exit 1; \
 	  cp $(TOP_CLOSE_RESULTS)/6_1_fill.sdc $(TOP_CLOSE_RESULTS)/6_final.sdc || exit 1; \
 	fi
-	$(TOP_CLOSE_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS)
+	# The final stage, once for each routed database and final scripts: its GDS
+	# is written last, so a stage stopped part-way runs again.
+	$(call rae_restart,$(TOP_CLOSE_RESULTS)/6_final.gds,$(TOP_FINAL_SCRIPTS) $(TOP_CLOSE_RESULTS)/6_1_fill.odb)
+	if [ ! -f $(TOP_CLOSE_RESULTS)/6_final.gds ]; then \
+	  $(TOP_CLOSE_ORFS) do-6_report do-gds 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(TOP_FINAL_ARGS) || exit 1; \
+	fi
 
 # Supply drop at the table RAMs on the global placement, for a grid variant
 # (TOP_GRID, by default the committed grid) against the floorplan's own.

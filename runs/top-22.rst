@@ -301,8 +301,74 @@ route's first attempt stopped on ``DRT-1231`` at
 ``u_steer/east_data[47]/D``, as in the earlier start, and the run was
 stopped at the session's end during the second attempt.
 
-``close4``, the top's sign-off, flat timing and ECO 2 on top-22 are not
-done yet.
+Closure restarted, first and second passes
+------------------------------------------
+
+The restarted first pass (``close``) routed clean at its fourth attempt:
+the first three stopped on ``DRT-1231`` at ``u_steer/east_data[475]/SI``,
+``u_merge/g_slice[3].data[79]/SI`` and
+``u_merge/g_slice[0].g_buffer[1].g_quarter[3].stored_data[43]/SI`` (after
+the first start's stop at ``u_steer/east_data[47]/D``), each about 13
+minutes; the pass took 2 h 25 min in all. Its final stage: WC setup
+-66.1 ps (TNS -1,301.5 ps), hold +9.3 ps; TC +140.4 / +9.1 ps; BC +207.1 /
+-2.4 ps (a hold path inside ``u_merge``). The setup repair's nets, judged on
+placement estimates at -24.5 ps, read -132.4 ps on the extraction before
+the final stage's threshold swaps.
+
+``close2``: 147 endpoints under 25 ps of setup on its extraction (worst
+-66.3 ps), -58.2 ps after its setup repair on estimates; hold repaired to
+5 ps, 7 boundary endpoints under 12 ps. Routed clean at the first attempt.
+Its final stage: WC setup -57.1 ps, hold +11.0 ps; TC +140.1 / +8.9 ps; BC
++206.9 / +3.3 ps. Of the 26 endpoints under 0 ps at WC (read with the
+final SPEF and the views), 24 are tag inputs of ``u_slice3`` (worst
+``in_tag[34]``, -57.1 ps) and ``u_slice2`` (-30.2 ps), launched from
+``u_steer/east_tag`` on the late leaves of ``u_steer``'s east clock gate
+(``east_tag[34]`` clocked at 893 ps at WC, through 224 ps of data path and
+three repeaters into a 372.8 ps setup constraint of the slow view). The
+other two are ``u_regs/response_rdata[13]`` (-4.6 ps) and
+``u_slice0/in_tag[69]`` (-0.3 ps). Through the views at WC (BC for hold),
+``u_slice3``'s outputs kept 248.8 ps of setup and its inputs 83.5 ps of
+hold, ``u_slice2``'s 525.7 and 58.9 ps.
+
+Flat timing of the first pass
+-----------------------------
+
+``close`` was extracted by sign-off (``signoff run --only parasitics``,
+folder of its own) and timed flat with slice-9, SS and FF, both modes:
+
+- Boundary hold: the worst path into or out of any slice reads +16.4 ps at
+  FF (out of ``u_slice2``) and +24.2 ps at SS, against the plan's 6 ps
+  (top-21's ``close4``: +0.5 ps). Setup into ``u_slice3`` reads -38.1 ps at
+  SS, 28 ps better than through the views at WC.
+- Setup WNS -39.5 ps at SS, from ``u_apb.request_addr[0]`` into
+  ``u_regs/response_rdata[30]``, inside the top.
+- Hold WNS read -38.6 ps at SS and -4.1 ps at FF, from the port
+  ``scan_in[0]`` into ``u_regs/rob_used_band[3]/SI``. The check counted the
+  port budget from a register near the mean arrival of every register in
+  the flat session, the slices' and the RAMs' included (670.4 ps at SS),
+  while the top's flow, its sign-off and its hand-off constraints leave
+  them out as macros (711.2 ps over the clock pins outside the slices).
+  With the check counting from the top's own registers (commit f1ba68b):
+  hold WNS +2.8 ps at SS (the same port path) and -2.4 ps at FF (the
+  ``u_merge`` path that the final stage reads at BC, which ``close2``
+  repaired). A copy of the constraints with a comment added to the first
+  line stopped the check before it read them.
+
+The shift pass
+--------------
+
+The size-only passes move a slice's launch registers to earlier leaves of
+their gate, but ``close3`` found no leaf within 40 um early enough for
+``u_steer/east_tag[38]`` (-53.9 ps) and read -49.6 ps after its sizing on
+estimates. The slices' own clocks have room instead, so a shift pass
+(``top_skew.tcl``, commit 120b1f7) now runs between ``close3`` and
+``close4``. Tried on ``close2``'s database (edit only, not routed), it read
+the inputs of ``u_slice3`` at -56.8 ps, ``u_slice2`` at -29.7 ps and
+``u_slice0`` at -0.1 ps, and put 3, 2 and 1 ``BUFx4`` ahead of their trunk
+buffers (room for 5, 3 and 3): 6 new cells, 9 nets touched.
+
+``close3``, the shift pass, ``close4``, the top's sign-off, flat timing of
+the closed top and ECO 2 on top-22 are not done yet.
 
 ``top22_close3_route.png`` is the flow's own routing image of the earlier
 ``close3``'s final database (before the selection fix), scaled to 1,200
