@@ -368,12 +368,12 @@ clocks. Figures marked sign-off come from the whole sign-off run.
    * - top-22
      - ``rae_top``
      - 991dd01 (early derate of 10% on the slice's models; boundary hold repair to 12 ps in every closure pass), RTL f5fc465, slice-9 rebuilt from an empty build folder (its sign-off repeated the record)
-     - global route (second start, 38aa14e), detailed route, final stage, closure passes ``close`` to ``close3`` routed and finished; ``close4`` stopped, and the closure started again with the net selection fix d109cb9 (stopped in its first pass's route at the session's end); no sign-off yet
-     - -16.98 after the setup repair at global route (top-21 -2.72); -58.5 final stage; -62.4 ``close``; -52.0 ``close2``; -17.6 ``close3`` (final reports, WC)
+     - global route (second start, 38aa14e), detailed route, final stage; first closure (``close`` to ``close3``) stopped in ``close4``; closure started again with the net selection fix d109cb9: ``close`` to ``close3`` routed and finished, the shift pass (120b1f7) edited; no sign-off yet
+     - -16.98 after the setup repair at global route (top-21 -2.72); -58.5 final stage; first closure -62.4, -52.0, -17.6; restarted closure -66.1 ``close``, -57.1 ``close2``, -23.0 ``close3`` (final reports, WC)
      - not yet
-     - -4.6 at WC, ``close3`` final report (a boundary path out of ``u_slice0`` whose net the selection missed)
+     - restarted ``close3``: +7.4 at WC, +4.8 at BC (final report); flat timing of the restarted ``close``: boundary hold +16.4 at FF
      - not yet
-     - 0 router violations (route, ``close`` to ``close3``)
+     - 0 router violations (route, ``close`` to ``close3``, both closures)
      - not yet
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),

@@ -367,8 +367,35 @@ the inputs of ``u_slice3`` at -56.8 ps, ``u_slice2`` at -29.7 ps and
 ``u_slice0`` at -0.1 ps, and put 3, 2 and 1 ``BUFx4`` ahead of their trunk
 buffers (room for 5, 3 and 3): 6 new cells, 9 nets touched.
 
-``close3``, the shift pass, ``close4``, the top's sign-off, flat timing of
-the closed top and ECO 2 on top-22 are not done yet.
+Closure, third pass and the shift pass
+--------------------------------------
+
+``close3`` (size-only): its retaps moved 23 launch registers of the tag
+inputs to earlier leaves of their gate (``u_steer/east_tag[38]`` and
+``west_tag[69]`` had none near enough), and its sizing read -49.6 ps on
+estimates. Routed clean at the first attempt. Its final stage: WC setup
+-23.0 ps (TNS -29.7 ps), hold +7.4 ps; TC +140.1 / +7.4 ps; BC +206.9 /
++4.8 ps.
+
+The shift pass on ``close3``'s result read the inputs of ``u_slice0`` at
+-6.3 ps, ``u_slice2`` at +3.0 ps and ``u_slice3`` at -22.5 ps of setup at WC
+(outputs 557.0, 525.8 and 249.5 ps; input hold at BC 63.6, 58.9 and
+83.7 ps) and put 1, 1 and 2 ``BUFx4`` ahead of their trunk buffers: 4 new
+cells, 7 nets touched.
+
+In the build folder the closure was called three times this session. The
+second call ran each finished pass's final stage again and was stopped in
+the first pass's one, which had already deleted that pass's ``6_0_vt_swaps.txt``; the third call then saw
+``close2``'s inputs changed, made its edit again without those swaps and
+deleted its routed database before it was stopped too. ``close3``'s results,
+made before, are those of the whole sequence, but ``make top-close`` would
+now redo ``close2`` and ``close3``. The shift pass and ``close4`` were
+therefore started by the two ``top-close-pass`` calls of ``make
+top-close``, with the same arguments. The final stage now runs once for each
+routed database (commit e82f86a, ``6_final.gds.inputs``).
+
+The shift pass's route and final stage, ``close4``, the top's sign-off,
+flat timing of the closed top and ECO 2 on top-22 are not done yet.
 
 ``top22_close3_route.png`` is the flow's own routing image of the earlier
 ``close3``'s final database (before the selection fix), scaled to 1,200

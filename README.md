@@ -12,7 +12,8 @@ The routed top of run top-21 after its fourth closure pass, `close4` (the flow's
 |---|---|---|---|
 | core clock, slice, SS with 5% OCV | setup and hold WNS 0 | setup +11.7 ps, hold +1.7 ps at FF | slice-9, commit 23dffb9; its sign-off run again with the locked die-area goals, SIGNOFF PASS |
 | core clock, top, SS with 5% OCV | setup and hold WNS 0 | setup +5.9 ps in func, +12.6 ps in shift; hold +13.0 ps at SS, +4.8 ps at FF | top-21 `close4` (make-built, scripts of commit 217d523), SIGNOFF PASS, recorded |
-| flat timing of the block | WNS 0; 6 ps of hold at the slice boundary | setup +12.6 ps at SS; hold +1.1 ps at SS, +0.5 ps at FF, both out of `u_slice1`; 21 boundary hold paths under 6 ps (18 at FF, 3 at SS); the flow of 991dd01 addresses them, not yet measured | top-21 `close4` with slice-9 (`make flat-timing`, commit fe51cbe's listing) |
+| flat timing of the block | WNS 0; 6 ps of hold at the slice boundary | setup +12.6 ps at SS; hold +1.1 ps at SS, +0.5 ps at FF, both out of `u_slice1`; 21 boundary hold paths under 6 ps (18 at FF, 3 at SS) | top-21 `close4` with slice-9 (`make flat-timing`, commit fe51cbe's listing) |
+| flat timing, top-22 (not signed off) | as above | boundary hold +16.4 ps at FF, +24.2 ps at SS; setup -39.5 ps at SS and hold -2.4 ps at FF inside the top, repaired by later passes | top-22 first closure pass `close` with slice-9 (flat timing of commit f1ba68b) |
 | slice views against the slice netlist | no output's earliest change later in a view | 0.2 to 13.9 ps earlier at SS, 1.6 to 9.2 ps at FF, with the top's 10% early derate | slice-9 rebuilt (`make view-gap`, commit 991dd01) |
 | revision B slice (ECO 1) | SIGNOFF PASS; at most 2% of instances added, removed or moved | SIGNOFF PASS; setup +17.9 ps, hold +1.5 ps; 14 added, 2 removed, 0 moved of 82,657 | eco1-1, route of 090247c, recorded |
 | revision B top (ECO 2) | SIGNOFF PASS; at most 2% | not routed clean; 121 added, 59 removed, 0 moved at the edit | eco2-1 (runs/eco2-1.rst) |
@@ -34,10 +35,10 @@ The routed top of run top-21 after its fourth closure pass, `close4` (the flow's
 
 Signed off: `signoff/rae_slice.toml` (slice-9: **SIGNOFF PASS**, 29 passed), `signoff/rae_top.toml` on the make-built top, run top-21's fourth closure pass `close4` (**SIGNOFF PASS**, 29 passed, recorded in runs/signoff.csv), and revision B's slice, `signoff/rae_slice_eco1.toml` on run eco1-1 (**SIGNOFF PASS**, 29 passed, recorded: setup +17.9 ps, hold +1.5 ps, 14 cells added, 2 removed, none moved). `close4` was built by the flow's make targets from synthesis, but its four closure passes ran one at a time, with the scripts of four commits (7e871ef, be89e29, bb37b4e, 217d523). The scan flush, four-state reset, SLVT share, IR split and floorplan checks pass on `close4` and slice-9.
 
-`close4` is signed off under the constraints and closure scripts it was built with. Since commit 991dd01 the top's constraints derate the slice's models by 10% on the early side, because each model output has only its latest arc, and every closure pass repairs the slice boundary's hold to 12 ps (runs/top-22.rst). `close4`'s sign-off has not been run again under them. The top built again with them (top-22) has passed global route, detailed route and the final stage; its closure reached the third pass (setup -17.6 ps at WC) and was started again after a fix to its net selection (runs/top-22.rst). ECO 1, made again by `make eco-slice` on the rebuilt slice, signed off again (**SIGNOFF PASS**, 30 passed, without `--record`; its record check passed). The slice, rebuilt from an empty build folder, signed off again with its recorded figures. Open, in `signoff/pending`:
+`close4` is signed off under the constraints and closure scripts it was built with. Since commit 991dd01 the top's constraints derate the slice's models by 10% on the early side, because each model output has only its latest arc, and every closure pass repairs the slice boundary's hold to 12 ps (runs/top-22.rst). `close4`'s sign-off has not been run again under them. The top built again with them (top-22) has passed global route, detailed route, the final stage and three closure passes: after the third, setup is -23.0 ps at WC and hold +7.4 ps at WC and +4.8 ps at BC. Flat timing of its first pass already keeps the boundary's hold at +16.4 ps at FF. Its setup misses are tag inputs of the east slices, launched from registers on the late leaves of `u_steer`'s east clock gate. A shift pass (`flow/scripts/top_skew.tcl`) now clocks such a slice later by delay buffers ahead of its trunk buffer, within its outputs' setup and its inputs' hold, before the last size-only pass (floorplan notes, section Closure). Flat timing now counts port budgets from the top's own registers, as the top's sign-off does (doc/verification.rst, section Flat timing). ECO 1, made again by `make eco-slice` on the rebuilt slice, signed off again (**SIGNOFF PASS**, 30 passed, without `--record`; its record check passed). The slice, rebuilt from an empty build folder, signed off again with its recorded figures. Open, in `signoff/pending`:
 
-- `make signoff-base` has not run whole from a clean checkout: its slice part has, and its top part (top-22) is in its closure stage. Its global route's hold endpoints came from port budgets counted from a register early on global-route parasitics and from the clock's wider spread there (runs/top-22.rst); the global route now reads the constraints again on those parasitics.
-- Flat timing of `close4` meets WNS 0 (setup +12.6 ps, hold +0.5 ps at FF), but 21 boundary hold paths are under the plan's 6 ps (18 at FF, 3 at SS), so `make flat-timing` fails on it. The closure passes three and four had dropped the boundary repair, and the slice models read each output's earliest change up to 24.2 ps late. top-22 has not yet reached flat timing. Its first three closure passes left one boundary hold path out of `u_slice0` at -4.6 ps at WC through the views, because the closure's net selection missed every net whose database name escapes brackets; with that fixed (d109cb9), the restarted first pass read +12.2 ps of hold at WC on estimates.
+- `make signoff-base` has not run whole from a clean checkout: its slice part has, and its top part (top-22) is in its closure stage (the shift pass and the last pass, then sign-off and the own checks).
+- Flat timing of `close4` meets WNS 0 (setup +12.6 ps, hold +0.5 ps at FF), but 21 boundary hold paths are under the plan's 6 ps (18 at FF, 3 at SS), so `make flat-timing` fails on it. The closure passes three and four had dropped the boundary repair, and the slice models read each output's earliest change up to 24.2 ps late. Flat timing of the closed top-22 has not run.
 - Revision B: ECO 2 must be made again on top-22, since `close4`, its start, is replaced. Its route on `close4` (eco2-1, runs/eco2-1.rst) had no clean attempt. Release 1.0 has not run.
 
 The top's closure (runs/top-21.rst) took five attempts. The first two repaired on placement estimates and ended at -84.7 and -69.1 ps, since their new nets were routed again over the kept wires with detours. The third and fourth passes insert nothing for setup or slew. They move registers that launch into a slice onto an earlier leaf of their own clock gate nearby, and size cells on the extracted wires, which `replace_cell` keeps. They took setup to -7.9 and then +5.9 ps.
