@@ -368,10 +368,10 @@ clocks. Figures marked sign-off come from the whole sign-off run.
    * - top-22
      - ``rae_top``
      - 991dd01 (early derate of 10% on the slice's models; boundary hold repair to 12 ps in every closure pass), RTL f5fc465, slice-9 rebuilt from an empty build folder (its sign-off repeated the record)
-     - global route (second start, 38aa14e), detailed route, final stage; first closure (``close`` to ``close3``) stopped in ``close4``; closure started again with the net selection fix d109cb9: ``close`` to ``close3`` routed and finished, the shift pass (120b1f7) edited; no sign-off yet
-     - -16.98 after the setup repair at global route (top-21 -2.72); -58.5 final stage; first closure -62.4, -52.0, -17.6; restarted closure -66.1 ``close``, -57.1 ``close2``, -23.0 ``close3`` (final reports, WC)
+     - global route (second start, 38aa14e), detailed route, final stage; first closure (``close`` to ``close3``) stopped in ``close4``; closure started again with the net selection fix d109cb9: ``close`` to ``close3`` and the shift pass (120b1f7) routed and finished; sign-off's timing checks alone on the shift pass; no sign-off yet
+     - -16.98 after the setup repair at global route (top-21 -2.72); -58.5 final stage; first closure -62.4, -52.0, -17.6; restarted closure -66.1 ``close``, -57.1 ``close2``, -23.0 ``close3``, +6.9 shift pass (final reports, WC); shift pass +6.9 at SS (sign-off's slack check alone)
      - not yet
-     - restarted ``close3``: +7.4 at WC, +4.8 at BC (final report); flat timing of the restarted ``close``: boundary hold +16.4 at FF
+     - restarted ``close3``: +7.4 at WC, +4.8 at BC (final report); shift pass: -0.6 at FF on the port ``scan_in[0]`` (sign-off's slack check alone); flat timing of the restarted ``close``: boundary hold +16.4 at FF
      - not yet
      - 0 router violations (route, ``close`` to ``close3``, both closures)
      - not yet
@@ -396,6 +396,7 @@ fourth closure passes routed.
 ``top22_cts.png`` is top-22 after its tree (``4_1_cts.odb`` written to DEF
 and drawn by ``scripts/layout_picture.py``), ``top22_close3_route.png`` its
 third closure pass routed (the flow's own routing image, before the net
-selection fix).
+selection fix), ``top22_shift_route.png`` the restarted closure's shift
+pass routed (the flow's own routing image, scaled to 1,200 pixels).
 ``eco1_route.png`` is eco1-1 after its third route (the flow's own routing
 image of the ECO stage's final database, scaled to 600 pixels).

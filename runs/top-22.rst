@@ -394,9 +394,36 @@ therefore started by the two ``top-close-pass`` calls of ``make
 top-close``, with the same arguments. The final stage now runs once for each
 routed database (commit e82f86a, ``6_final.gds.inputs``).
 
-The shift pass's route and final stage, ``close4``, the top's sign-off,
-flat timing of the closed top and ECO 2 on top-22 are not done yet.
+The shift pass routed clean at its first attempt. Its final stage (flow's
+report, views): WC setup +6.9 ps, hold +11.6 ps; TC +140.1 / +7.4 ps; BC
++206.9 / +4.8 ps.
 
+Sign-off's timing of the shift pass
+-----------------------------------
+
+``signoff run --only parasitics,slack,clocks,electrical`` on the shift
+pass's results (folder of its own, not a sign-off):
+
+- parasitics and clocks passed.
+- Setup: +6.9 ps at SS in both modes (``u_apb.request_addr[0]`` into
+  ``u_regs/response_rdata[13]``); the slices' tag inputs are no longer the
+  worst paths.
+- Hold: -0.6 ps at FF, +0.1 ps at SS, from the port ``scan_in[0]`` into
+  ``u_regs/rob_used_band[3]/SI`` (1 of 29,528 endpoints), in both modes.
+- Slew: 10 pins over the 320 ps limit at every corner, all loads of one
+  clock net, ``clknet_3_4_0_clk_regs`` (a ``BUFx12`` driving 13 ``BUFx12``:
+  ten leaf buffers of ``clk_regs`` and three of the RAM clock buffers), up
+  to 424 ps at FF. The flow's reports show the same pins from the final
+  stage of the base on (10 to 14 pins over the limit); the closure passes
+  keep the sizes of clock-tree cells, so none of them mends it.
+
+``close4`` (size-only, hold to 5 ps) may mend the port's hold; no pass
+mends the clock net. ``close4``, a mend of that clock net, the top's
+sign-off, flat timing of the closed top and ECO 2 on top-22 are not done
+yet.
+
+``top22_shift_route.png`` is the flow's own routing image of the restarted
+closure's shift pass, scaled to 1,200 pixels.
 ``top22_close3_route.png`` is the flow's own routing image of the earlier
 ``close3``'s final database (before the selection fix), scaled to 1,200
 pixels.
