@@ -418,7 +418,10 @@ pass's results (folder of its own, not a sign-off):
   keep the sizes of clock-tree cells, so none of them mends it.
 
 ``close4`` (size-only, hold to 5 ps) may mend the port's hold; no pass
-mends the clock net. ``close4``, a mend of that clock net, the top's
+mends the clock net. ``close4``'s edit read WC setup +11.7 ps and hold
++11.9 ps on estimates (one new cell, four nets touched), and its route was
+clean at the first attempt; its final stage was stopped at the session's
+end before it wrote a GDS, so the pass's next call runs only that stage. ``close4``, a mend of that clock net, the top's
 sign-off, flat timing of the closed top and ECO 2 on top-22 are not done
 yet.
 
