@@ -353,7 +353,14 @@ leaf nets themselves, the RAM pins and their registers read 98 to 106 ps of
 slew at WC on top-10's global route). After global routing
 (``top_post_grt.tcl``) the cells that drive clock nets are held in place
 through the repairs, so that the incremental reroutes leave the upper nets
-on M6 and M7, and clock pins over 50 ps of slew at WC are split off by place
+on M6 and M7. An upper clock net (one that drives only tree cells) with a
+load over half the slew limit at any corner gets a clone of its driver, the
+same cell driven from the same net, for the half of its loads further from
+it (``clock_clone.tcl``), so that no branch gains a stage: on top-22,
+``clknet_3_4_0_clk_regs``, one ``BUFx12`` driving 13 others over 158 um
+beside the table RAMs, was clocked 145 ps later on global-route parasitics
+than on placement estimates and read up to 424 ps of slew in sign-off,
+against the 320 ps limit. Then clock pins over 50 ps of slew at WC are split off by place
 onto leaf buffers of their own (top-9's route had leaf nets of up to 140 um
 on M2 and M3 in the band's narrow strip of registers, and the merge buffers'
 gated trees are not clustered by the tree builder). The port registers are
@@ -582,7 +589,15 @@ How it works
   does a pin without an access point (``DRT-1231``), up to eight attempts.
   Any other violation, an unrouted net or an antenna violation stops the
   stage. The start's fill goes back wherever it does not overlap a placed
-  cell, and the gaps left by the change are filled afresh.
+  cell, and the gaps left by the change are filled afresh. This is the
+  slice's route. The top routes its touched nets over every other wire, as
+  its closure passes do (``top_close_route.tcl``), so that the router may
+  move a neighbour's wire; a pin without an access point starts it again
+  with that pin's net routed too, and a violation left after the router's
+  last iteration stops the stage. Under held wires, ECO 2's route on
+  top-21 had no clean attempt in fifteen (its last violations stood between
+  routed nets at crowded pins in ``u_regs``), while every closure pass of
+  the top routed clean over kept wires.
 - **Final stage.** ``do-6_report do-gds`` as for the base: hold is mended by
   threshold swaps, and the database, netlist, SPEF and GDS are written.
 
@@ -621,7 +636,8 @@ and the 2% share is then the limit. Held clock wires keep their non-default
 rule only as shapes, so a new wire may pass one at the default spacing.
 
 The top (``ECO_LEVEL=rae_top``, from the closure stage's result) takes the
-same steps, with the slices and RAMs as black boxes.
+same steps, with the slices and RAMs as black boxes, and routes over kept
+wires as above.
 
 Hand-written edits
 ~~~~~~~~~~~~~~~~~~

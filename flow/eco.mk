@@ -1,4 +1,4 @@
-.PHONY: eco eco-rtl eco-synth eco-compare eco-edit eco-route eco-final eco-check
+.PHONY: eco eco-rtl eco-synth eco-compare eco-edit eco-route eco-route-rae_slice eco-route-rae_top eco-final eco-check
 
 # FUNCTIONAL ECO
 # An RTL change carried into a routed level in a variant of its own, without
@@ -123,14 +123,16 @@ eco-edit: eco-compare
 	  test -f $(ECO_RESULTS)/6_0_eco_edit.odb; }
 
 # INCREMENTAL ROUTE
-# Only the touched nets are routed; every other wire is held (eco_route.tcl).
+# The slice: only the touched nets are routed; every other wire is held (eco_route.tcl).
 # A route that stops on a pin without an access point (DRT-1231) starts again
 # with that pin's net routed too, as the top's closure stage does. One that
 # leaves violations between the change and held wires starts again with a
 # routing blockage at each (eco_route.tcl, KEEP-OUTS), which the router keeps
 # its wires from while the held wires stay. Each attempt waits until the
 # machine has the memory for it.
-eco-route: eco-edit
+eco-route: eco-edit eco-route-$(ECO_LEVEL)
+
+eco-route-rae_slice:
 	$(call eco_restart,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_SCRIPTS)/eco_route.tcl $(ECO_SCRIPTS)/eco_route_check.tcl $(ECO_SCRIPTS)/eco_violations.tcl $(ECO_SCRIPTS)/eco_pin_access.tcl $(ECO_RESULTS)/6_0_eco_edit.odb)
 	if [ ! -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
 	  for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
@@ -154,6 +156,30 @@ eco-route: eco-edit
 	      echo "route attempt $$attempt stopped on DRT-1231 at $$pins"; \
 	      echo "$$pins" >> $(ECO_RESULTS)/6_0_eco_access.txt; \
 	    fi; \
+	  done; \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb || exit 1; \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc || exit 1; \
+	fi
+
+# The top: its touched nets are routed over every other wire, as each of its
+# closure passes is (top_close_route.tcl), where the router may move a
+# neighbour's wire. At the top that route came out clean at the first or a
+# later DRT-1231 attempt in every closure pass of top-21 and top-22, while
+# ECO 2's route under held wires (eco2-1) had no clean attempt in fifteen:
+# its last violations stood between routed nets at crowded pins in u_regs.
+# A route that leaves a violation stops the stage.
+eco-route-rae_top:
+	$(call eco_restart,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_SCRIPTS)/top_close_route.tcl $(ECO_RESULTS)/6_0_eco_edit.odb)
+	if [ ! -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
+	  for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	    $(call eco_timed,route_$$attempt) $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/top_close_route.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)' $(ECO_FINAL_ARGS) \
+	      RAE_ROUTE_STEM=6_0_eco && test -f $(ECO_RESULTS)/6_1_fill.odb && break; \
+	    pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	      $(ECO_LOGS)/6_0_eco_route_$$attempt.log | sort -u); \
+	    if [ -z "$$pins" ] || [ $$attempt = $(ECO_ROUTE_ATTEMPTS) ]; then exit 1; fi; \
+	    echo "route attempt $$attempt stopped on DRT-1231 at $$pins"; \
+	    echo "$$pins" >> $(ECO_RESULTS)/6_0_eco_access.txt; \
 	  done; \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb || exit 1; \
 	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc || exit 1; \

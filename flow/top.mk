@@ -58,7 +58,7 @@ top-slice-latency:
 
 # ROUTING
 top-grt: top-cts
-	$(call top_restart,5_1_grt.odb,$(addprefix $(TOP_SCRIPTS)/,top_pre_grt.tcl top_post_grt.tcl))
+	$(call top_restart,5_1_grt.odb,$(addprefix $(TOP_SCRIPTS)/,top_pre_grt.tcl top_post_grt.tcl clock_clone.tcl))
 	$(TOP_ORFS) grt 'DONT_USE_CELLS=$(RAE_DONT_USE_HOLD)'
 
 top-route: top-grt

@@ -94,6 +94,40 @@ detailed_placement
 global_route -end_incremental {*}$res_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# UPPER CLOCK NETS
+# Sign-off holds every pin to the constraints' slew limit (320 ps). On
+# top-22, clknet_3_4_0_clk_regs, a BUFx12 of the register tree at x 525 um
+# driving 13 BUFx12 (ten leaf buffers and three RAM clock buffers) spread
+# from x 402 to 560 um beside the table RAMs, read up to 424 ps at its
+# loads in sign-off, and its global route had clocked them 145 ps later
+# than the placement estimate. The tree builder places and sizes such a
+# driver on placement estimates, and no later stage changes a tree cell's
+# size. Each upper net with a load over half the limit at any corner, on
+# global-route parasitics, gets a clone of its driver for its far loads
+# (clock_clone.tcl), so that every branch keeps its stage count. Half the
+# limit, since an upper net's edge sets the arrival of whole branches and
+# the detailed route can add to it; a clock net whose edge is that slow has
+# lost its shape. Registers' own leaf nets are mended below.
+source $::env(RAE_SCRIPTS)/clock_clone.tcl
+array set upper_slew_keys {}
+set upper_slew_scenes [sta::parse_scenes_or_all upper_slew_keys]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    sta::worst_slack_scene [sta::find_scene $corner] max
+  }
+  global_route -start_incremental
+  set cloned [clone_slow_clock_drivers [expr {$slew_limit / 2.0}] $upper_slew_scenes clk_clone]
+  utl::info FLW 1307 "upper clock nets, round $round: $cloned drivers cloned"
+  if {$cloned} {
+    detailed_placement
+  }
+  global_route -end_incremental {*}$res_aware
+  if {!$cloned} {
+    break
+  }
+}
+
 # CLOCK-PIN SLEW
 # Sign-off holds every clock pin to 60 ps of slew at the typical corner. On
 # top-9's global route, 480 register clock pins read over 60 ps at WC, up to
