@@ -166,28 +166,6 @@ proc clone_slow_clock_drivers {target scenes prefix} {
     if {$input eq "" || [$input getNet] eq "NULL"} {
       utl::error FLW 1304 "clock driver [$inst getName] has no connected input"
     }
-    set index 0
-    while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_$index] ne "NULL"} {
-      incr index
-    }
-    set clone [odb::dbInst_create $block [$inst getMaster] ${prefix}_$index]
-    set clone_net [odb::dbNet_create $block ${prefix}_$index]
-    $clone_net setSigType CLOCK
-    set rule [[$driver getNet] getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      $clone_net setNonDefaultRule $rule
-    }
-    foreach iterm [$clone getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect [$input getNet]
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $clone_net
-      }
-    }
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
     # On the far load nearest the group's centre, which stands on a row:
     # the centre itself may lie over a macro.
     set seat ""
@@ -201,10 +179,45 @@ proc clone_slow_clock_drivers {target scenes prefix} {
       }
     }
     set master [$inst getMaster]
+    # The resizer makes the clone, as a buffer of the driver's own cell ahead
+    # of the far loads, so that the parasitics estimator follows the new
+    # net (a clone made with odb calls alone stopped a later insert_buffer
+    # on EST-0104); its input then moves up to the driver's own input net.
+    set far_pins {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[lsearch -exact $far [sta::sta_to_db_pin $pin]] >= 0} {
+        lappend far_pins $pin
+      }
+    }
+    if {[llength $far_pins] != [llength $far]} {
+      utl::error FLW 1310 "[llength $far_pins] of [llength $far] far loads of $name found by the timer"
+    }
     lassign [$seat getLocation] seat_x seat_y
-    $clone setLocation $seat_x $seat_y
-    $clone setOrient [$seat getOrient]
-    $clone setPlacementStatus PLACED
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -net $net -load_pins $far_pins -buffer_cell [$master getName] \
+      -location [list [expr {$seat_x / double($dbu)}] [expr {$seat_y / double($dbu)}]] \
+      -buffer_name $prefix -net_name $prefix
+    set clone_net [[lindex $far 0] getNet]
+    set clone ""
+    foreach iterm [$clone_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set clone [$iterm getInst]
+      }
+    }
+    if {$clone eq "" || $clone_net eq [$driver getNet]} {
+      utl::error FLW 1311 "no clone buffer found ahead of the far loads of $name"
+    }
+    foreach iterm [$clone getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect [$input getNet]
+      }
+    }
+    $clone_net setSigType CLOCK
+    set rule [[$driver getNet] getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      $clone_net setNonDefaultRule $rule
+    }
     utl::info FLW 1305 [format "%s: loads up to %.1f ps; %s (%s) cloned as %s beside %s for %d of its %d loads" \
       $name $worst [$inst getName] [$master getName] [$clone getName] [$seat getName] [llength $far] [llength $loads]]
     incr made

@@ -102,12 +102,14 @@ global_route -end_incremental {*}$res_aware \
 # loads in sign-off, and its global route had clocked them 145 ps later
 # than the placement estimate. The tree builder places and sizes such a
 # driver on placement estimates, and no later stage changes a tree cell's
-# size. Each upper net with a load over half the limit at any corner, on
-# global-route parasitics, gets a clone of its driver for its far loads
-# (clock_clone.tcl), so that every branch keeps its stage count. Half the
-# limit, since an upper net's edge sets the arrival of whole branches and
-# the detailed route can add to it; a clock net whose edge is that slow has
-# lost its shape. Registers' own leaf nets are mended below.
+# size. Each upper net with a load over the limit less the flow's slew
+# margin (256 ps, as repair_design aims) at any corner, on global-route
+# parasitics, gets a clone of its driver for its far loads
+# (clock_clone.tcl), so that every branch keeps its stage count. With half
+# the limit as the target, top-23's first start cloned five drivers, the
+# slice trunk's root among them, and then their parents in two more
+# rounds, each clone's wire having loaded the net above it. Registers' own
+# leaf nets are mended below.
 source $::env(RAE_SCRIPTS)/clock_clone.tcl
 array set upper_slew_keys {}
 set upper_slew_scenes [sta::parse_scenes_or_all upper_slew_keys]
@@ -117,7 +119,8 @@ for {set round 1} {$round <= 3} {incr round} {
     sta::worst_slack_scene [sta::find_scene $corner] max
   }
   global_route -start_incremental
-  set cloned [clone_slow_clock_drivers [expr {$slew_limit / 2.0}] $upper_slew_scenes clk_clone]
+  set cloned [clone_slow_clock_drivers [expr {$slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}] \
+    $upper_slew_scenes clk_clone]
   utl::info FLW 1307 "upper clock nets, round $round: $cloned drivers cloned"
   if {$cloned} {
     detailed_placement
