@@ -376,6 +376,17 @@ clocks. Figures marked sign-off come from the whole sign-off run.
      - 0 router violations (route, ``close`` to ``close3``, both closures)
      - not yet
 
+   * - top-23
+     - ``rae_top``
+     - f73c2e5 (top-22's flow with the global-route stage's clock clones), RTL f5fc465, slice-9 rebuilt a second time from an empty build folder (its sign-off repeated the record)
+     - tree; global route (first start stopped on ``EST-0104`` after the clones, second start running at this record)
+     - not yet
+     - not yet
+     - tree step: 8,702 hold buffers, as top-22
+     - not yet
+     - not yet
+     - not yet
+
 Pictures: ``slice_place.png`` and ``top_place.png`` (slice-3 and top-1),
 ``slice_grt.png`` (slice-6 at global routing), ``slice_route.png``, ``slice7_route.png`` and ``slice8_route.png``
 (slice-6, slice-7 and slice-8 routed, the flow's own routing images), ``top_cts.png`` (top-4 after its
@@ -389,7 +400,8 @@ Records: ``slice-2.rst``, ``slice-6.rst``, ``slice-7.rst``, ``top-4.rst``,
 ``top-16.rst``, ``top-17.rst``, ``top-18.rst``, ``top-19.rst`` and
 ``top-20.rst`` (with its own checks), ``top-21.rst`` (the flow in one
 pass, with its closure attempts), ``top-22.rst`` (the slice views' early
-arcs and the boundary repair), ``eco1-1.rst`` (ECO 1 on slice-9) and
+arcs and the boundary repair), ``top-23.rst`` (the top rebuilt with its
+upper clock nets held to the slew limit), ``eco1-1.rst`` (ECO 1 on slice-9) and
 ``eco2-1.rst`` (ECO 2 on ``close4``).
 ``top21_route.png`` and ``top21_close4_route.png`` are top-21's second and
 fourth closure passes routed.

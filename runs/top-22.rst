@@ -434,3 +434,11 @@ pixels.
 ``top22_cts.png`` is top-22's tree database, drawn by
 ``scripts/layout_picture.py`` from its DEF: the four slices on the south
 edge, the band across the north and the centre gap with the tree's cells.
+
+End of the run
+--------------
+
+The build machine was replaced before ``close4``'s final stage ran, and
+top-22's databases went with its build folder. The top is built again as
+top-23 (``top-23.rst``), with the global-route stage's mend of the upper
+clock net above.

@@ -1,0 +1,67 @@
+top-23: the top rebuilt with its upper clock nets held to the slew limit
+=======================================================================
+
+top-23 is a new build of the top from synthesis in an empty build folder,
+twelve threads, on slice-9 rebuilt from the same empty folder. The build
+machine was replaced before top-22's closure ended, and top-22's databases
+went with its build folder, so every result since that of the earlier
+build is made again from the committed files. Against top-22 it carries
+one change to the flow: the global-route stage clones the driver of every
+upper clock net with a load over the slew limit less the flow's slew margin
+(``flow/scripts/clock_clone.tcl``, floorplan notes, section Clock trees).
+
+Slice
+-----
+
+``make -f flow/flow.mk slice-gds slice-views`` at commit c2a7f55 (the slice's
+files as at 0bed9fc), 3 h 7 min, peak 33.7 GB. Its router passes repeated
+slice-8's and top-22's counts (30,344, 4,070, 3,159, then 86, 18, 18, 0).
+Final stage (``6_corners.rpt``): WC setup +2.4 ps, hold +12.0 ps; TC
++194.3 / +10.4 ps; BC +292.2 / +4.4 ps. Its sign-off (``signoff run
+signoff/rae_slice.toml -j 3``, without ``--record``, beside the top's build)
+gave **SIGNOFF PASS**, 29 passed, with setup +11.7 ps, hold +1.7 ps and
+44.1 mW, slice-9's recorded figures.
+
+Top to the tree
+---------------
+
+Synthesis to the tree took 17 minutes. The tree step repeated top-22's:
+``u_slice3`` three delay buffers later and the others none, the register
+tree ten delay buffers at its root, and 8,702 hold buffers for 8,640
+endpoints.
+
+The clock net over the slew limit
+---------------------------------
+
+Sign-off's electrical check on top-22's shift pass read ten clock pins over
+the 320 ps limit, all loads of ``clknet_3_4_0_clk_regs``, which the flow's
+reports showed from the base's final stage on. The global-route stage now
+reads every upper clock net (one that drives only tree cells: buffers,
+inverters and clock gates) on global-route parasitics at WC and BC. Where a
+load is over the target, the driver gets a clone, a buffer of its own cell
+driven from its own input net, for the loads of the net's far half (two
+means by place), seated on the far load nearest that half's centre. Every
+branch keeps its stage count.
+
+- First start (commit 7682aa8, target half the limit, 160 ps): the net read
+  435.5 ps at its loads (top-22's sign-off: 424 ps), and four other upper
+  nets 171.7 to 219.4 ps, the slice trunk's root among them (180.2 ps). Five
+  drivers were cloned, then two and one more in the next rounds: each
+  clone's wire had loaded the net above it (``clknet_2_2_0_clk_regs``
+  182.9 ps, ``clknet_2_3_0_clk_regs`` 224.3 ps, ``clknet_1_1_1_clk_regs``
+  191.8 ps). The clones were made with odb calls, and the leaf clock-pin
+  split's first ``insert_buffer`` after them stopped the stage on
+  ``EST-0104`` (inconsistent parasitics state), 17 minutes in.
+- A session on slice-9's tree database, global-routed and legalised, with
+  the same sequence and a target forced under its three slowest upper nets
+  (70.7 ps there), reproduced ``EST-0104`` with odb-made clones and ran
+  through with clones made by ``insert_buffer`` and their inputs moved to
+  the driver's input net (commit f73c2e5).
+- The target is now the limit less the flow's slew margin (256 ps), which
+  ``repair_design`` aims at too: of the nets above, only
+  ``clknet_3_4_0_clk_regs`` is over it.
+
+Global route, second start
+--------------------------
+
+From the tree database with commit f73c2e5.
