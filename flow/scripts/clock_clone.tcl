@@ -1,17 +1,15 @@
-# Upper clock nets over a slew target, mended by cloning their driver.
+# Upper clock nets over a slew target, mended by splitting their loads.
 #
 # An upper clock net is one whose loads are all clock-tree cells: buffers,
 # inverters and clock gates, no register and no macro. The tree builder
 # sizes and places their drivers on placement estimates, and no later stage
 # of the flow changes a clock-tree cell's size. Where such a net's loads are
-# spread wide, its wire alone can break the slew limit once routed. A buffer
-# ahead of part of the loads would add a stage to that part of the tree;
-# a clone of the driver (the same master, driven from the same net) keeps
-# every branch's stage count. The loads are split in two by place (two
-# means, seeded from the two loads furthest apart along the wider axis),
-# and the clone takes the group whose centre lies further from the driver,
-# seated on that group's load nearest its centre. The caller legalises the
-# clone and routes the nets again.
+# spread wide, its wire alone can break the slew limit once routed. The
+# loads are split in two by place (two means, seeded from the two loads
+# furthest apart along the wider axis), and the group whose centre lies
+# further from the driver gets a buffer of the driver's own cell, seated on
+# that group's load nearest its centre. The caller legalises the buffer and
+# routes the nets again.
 
 proc clone_microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -179,10 +177,15 @@ proc clone_slow_clock_drivers {target scenes prefix} {
       }
     }
     set master [$inst getMaster]
-    # The resizer makes the clone, as a buffer of the driver's own cell ahead
-    # of the far loads, so that the parasitics estimator follows the new
-    # net (a clone made with odb calls alone stopped a later insert_buffer
-    # on EST-0104); its input then moves up to the driver's own input net.
+    # The resizer puts a buffer of the driver's own cell ahead of the far
+    # loads, and nothing else edits the database here. A clone of the driver
+    # made with odb calls stopped the next insert_buffer on EST-0104
+    # (inconsistent parasitics state: an edit outside the resizer leaves
+    # nets marked invalid), and one made by insert_buffer with its input
+    # then moved up to the driver's input net stopped the stage's hold
+    # repair on it (top-23's first and second starts). The far loads are
+    # clocked one buffer later, which the port register and hold steps after
+    # this take up, as for the leaf buffers of the clock-pin split.
     set far_pins {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       if {[lsearch -exact $far [sta::sta_to_db_pin $pin]] >= 0} {
@@ -207,18 +210,7 @@ proc clone_slow_clock_drivers {target scenes prefix} {
     if {$clone eq "" || $clone_net eq [$driver getNet]} {
       utl::error FLW 1311 "no clone buffer found ahead of the far loads of $name"
     }
-    foreach iterm [$clone getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect [$input getNet]
-      }
-    }
-    $clone_net setSigType CLOCK
-    set rule [[$driver getNet] getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      $clone_net setNonDefaultRule $rule
-    }
-    utl::info FLW 1305 [format "%s: loads up to %.1f ps; %s (%s) cloned as %s beside %s for %d of its %d loads" \
+    utl::info FLW 1305 [format "%s: loads up to %.1f ps; %s (%s) split with %s beside %s for %d of its %d loads" \
       $name $worst [$inst getName] [$master getName] [$clone getName] [$seat getName] [llength $far] [llength $loads]]
     incr made
   }

@@ -104,12 +104,11 @@ global_route -end_incremental {*}$res_aware \
 # driver on placement estimates, and no later stage changes a tree cell's
 # size. Each upper net with a load over the limit less the flow's slew
 # margin (256 ps, as repair_design aims) at any corner, on global-route
-# parasitics, gets a clone of its driver for its far loads
-# (clock_clone.tcl), so that every branch keeps its stage count. With half
-# the limit as the target, top-23's first start cloned five drivers, the
-# slice trunk's root among them, and then their parents in two more
-# rounds, each clone's wire having loaded the net above it. Registers' own
-# leaf nets are mended below.
+# parasitics, gets a buffer of its driver's cell ahead of its far loads
+# (clock_clone.tcl), seated among them. With half the limit as the target,
+# top-23's first start cloned five drivers, the slice trunk's root among them,
+# and then their parents in two more rounds. Registers' own leaf nets are
+# mended below.
 source $::env(RAE_SCRIPTS)/clock_clone.tcl
 array set upper_slew_keys {}
 set upper_slew_scenes [sta::parse_scenes_or_all upper_slew_keys]
@@ -121,7 +120,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   set cloned [clone_slow_clock_drivers [expr {$slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}] \
     $upper_slew_scenes clk_clone]
-  utl::info FLW 1307 "upper clock nets, round $round: $cloned drivers cloned"
+  utl::info FLW 1307 "upper clock nets, round $round: $cloned split"
   if {$cloned} {
     detailed_placement
   }
