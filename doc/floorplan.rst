@@ -354,9 +354,9 @@ slew at WC on top-10's global route). After global routing
 (``top_post_grt.tcl``) the cells that drive clock nets are held in place
 through the repairs, so that the incremental reroutes leave the upper nets
 on M6 and M7. An upper clock net (one that drives only tree cells) with a
-load over the slew limit less the flow's 20% slew margin at any corner gets a clone of its driver, the
-same cell driven from the same net, for the half of its loads further from
-it (``clock_clone.tcl``), so that no branch gains a stage: on top-22,
+load over the slew limit less the flow's 20% slew margin at any corner gets
+a buffer of its driver's own cell ahead of the half of its loads further
+from the driver, seated among them (``clock_clone.tcl``): on top-22,
 ``clknet_3_4_0_clk_regs``, one ``BUFx12`` driving 13 others over 158 um
 beside the table RAMs, was clocked 145 ps later on global-route parasitics
 than on placement estimates and read up to 424 ps of slew in sign-off,

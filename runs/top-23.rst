@@ -6,8 +6,9 @@ twelve threads, on slice-9 rebuilt from the same empty folder. The build
 machine was replaced before top-22's closure ended, and top-22's databases
 went with its build folder, so every result since that of the earlier
 build is made again from the committed files. Against top-22 it carries
-one change to the flow: the global-route stage clones the driver of every
-upper clock net with a load over the slew limit less the flow's slew margin
+one change to the flow: the global-route stage puts a buffer of the driver's
+own cell ahead of the far half of the loads of every upper clock net with a
+load over the slew limit less the flow's slew margin
 (``flow/scripts/clock_clone.tcl``, floorplan notes, section Clock trees).
 
 Slice
@@ -37,31 +38,43 @@ Sign-off's electrical check on top-22's shift pass read ten clock pins over
 the 320 ps limit, all loads of ``clknet_3_4_0_clk_regs``, which the flow's
 reports showed from the base's final stage on. The global-route stage now
 reads every upper clock net (one that drives only tree cells: buffers,
-inverters and clock gates) on global-route parasitics at WC and BC. Where a
-load is over the target, the driver gets a clone, a buffer of its own cell
-driven from its own input net, for the loads of the net's far half (two
-means by place), seated on the far load nearest that half's centre. Every
-branch keeps its stage count.
+inverters and clock gates) on global-route parasitics at WC and BC, and
+mends each with a load over its target. Three starts of the stage:
 
-- First start (commit 7682aa8, target half the limit, 160 ps): the net read
-  435.5 ps at its loads (top-22's sign-off: 424 ps), and four other upper
-  nets 171.7 to 219.4 ps, the slice trunk's root among them (180.2 ps). Five
-  drivers were cloned, then two and one more in the next rounds: each
-  clone's wire had loaded the net above it (``clknet_2_2_0_clk_regs``
-  182.9 ps, ``clknet_2_3_0_clk_regs`` 224.3 ps, ``clknet_1_1_1_clk_regs``
-  191.8 ps). The clones were made with odb calls, and the leaf clock-pin
-  split's first ``insert_buffer`` after them stopped the stage on
-  ``EST-0104`` (inconsistent parasitics state), 17 minutes in.
-- A session on slice-9's tree database, global-routed and legalised, with
-  the same sequence and a target forced under its three slowest upper nets
-  (70.7 ps there), reproduced ``EST-0104`` with odb-made clones and ran
-  through with clones made by ``insert_buffer`` and their inputs moved to
-  the driver's input net (commit f73c2e5).
-- The target is now the limit less the flow's slew margin (256 ps), which
-  ``repair_design`` aims at too: of the nets above, only
-  ``clknet_3_4_0_clk_regs`` is over it.
+- First start (commit 7682aa8): the driver was cloned (a buffer of its own
+  cell driven from its own input net, made with odb calls) for the loads of
+  the net's far half (two means by place), at a target of half the limit
+  (160 ps). The net read 435.5 ps at its loads (top-22's sign-off: 424 ps),
+  and four other upper nets 171.7 to 219.4 ps, the slice trunk's root among
+  them (180.2 ps). Five drivers were cloned, then two and one more in the
+  next rounds: each clone's wire had loaded the net above it
+  (``clknet_2_2_0_clk_regs`` 182.9 ps, ``clknet_2_3_0_clk_regs`` 224.3 ps,
+  ``clknet_1_1_1_clk_regs`` 191.8 ps). The leaf clock-pin split's first
+  ``insert_buffer`` after them stopped the stage on ``EST-0104``
+  (inconsistent parasitics state), 17 minutes in. A session on slice-9's
+  tree database, global-routed and legalised, with the same sequence and a
+  target forced under its three slowest upper nets (70.7 ps there),
+  reproduced it.
+- Second start (commit f73c2e5): the clone made by ``insert_buffer`` ahead
+  of the far loads, its input then moved to the driver's input net by odb,
+  at the limit less the flow's slew margin (256 ps). Only
+  ``clknet_3_4_0_clk_regs`` was over it; after its clone neither it nor the
+  clone was among the five slowest upper nets (171.7 ps and under). The leaf
+  split then added 129 leaf buffers (top-22: 140), the port registers came
+  within 42.0 ps of the mean, and hold before its repair read 517 endpoints
+  at WC (worst -128.1 ps) and 2,367 at BC (worst -118.0 ps), against
+  top-22's 705 and 2,639. The hold repair then stopped on ``EST-0104``, 28
+  minutes in. The slice session above, with a setup and a hold repair
+  added, ran through with both kinds of clone, so it does not reproduce this
+  stop; the estimator errs when a resizer command starts while some net is
+  marked invalid by an edit made outside the resizer, and the input move is
+  the one such edit left.
+- Third start (commit 4761f1e): the mend is a buffer of the driver's own
+  cell ahead of the far loads, made by ``insert_buffer`` alone, as the leaf
+  clock-pin split's buffers are. The far loads are clocked one buffer
+  later, which the port-register and hold steps after it take up.
 
-Global route, second start
---------------------------
+Global route, third start
+-------------------------
 
-From the tree database with commit f73c2e5.
+From the tree database with commit 4761f1e.
