@@ -72,9 +72,24 @@ mends each with a load over its target. Three starts of the stage:
 - Third start (commit 4761f1e): the mend is a buffer of the driver's own
   cell ahead of the far loads, made by ``insert_buffer`` alone, as the leaf
   clock-pin split's buffers are. The far loads are clocked one buffer
-  later, which the port-register and hold steps after it take up.
+  later, which the port-register and hold steps after it take up. Only
+  ``clknet_3_4_0_clk_regs`` was over 256 ps; after the buffer it read
+  141.7 ps at its three near loads, and the buffer's net was not among the
+  five slowest. The leaf split added 129 leaf buffers, the port registers
+  came within 41.5 ps of the mean after five rounds (six moved to earlier
+  leaves, six onto taps up the tree), and hold before its repair read 559
+  endpoints at WC (worst -128.0 ps) and 2,468 at BC (worst -118.0 ps). The
+  hold repair stopped on ``EST-0104`` again, 29 minutes in.
 
-Global route, third start
--------------------------
-
-From the tree database with commit 4761f1e.
+So the stop at the hold repair does not come from the clone's input move.
+The estimator raises ``EST-0104`` when a resizer command starts while some
+net is marked invalid by an edit made outside the resizer. The edits of
+that kind left before the hold repair are the port-register step's moves
+of clock pins between leaf nets and of tap buffers' inputs, which top-22's
+second start made too and passed; the build machine was replaced between
+the two. A session on slice-9's global-routed tree database with the
+constraints read again between the estimate and a hold repair ran through,
+so the constraints' second reading is not the cause. A session that moves
+one register's clock pin by odb before a hold repair did not run (a fault
+in its own script). The cause is open, and top-23 has no global-route
+database.
