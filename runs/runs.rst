@@ -379,7 +379,7 @@ clocks. Figures marked sign-off come from the whole sign-off run.
    * - top-23
      - ``rae_top``
      - 4761f1e (top-22's flow with the global-route stage's mend of upper clock nets over 256 ps), RTL f5fc465, slice-9 rebuilt a second time from an empty build folder (its sign-off repeated the record)
-     - tree; global route (first and second starts stopped on ``EST-0104`` after clones of a clock driver; the third, with the mend by insert_buffer alone, stopped on it too at the hold repair; cause open)
+     - tree; global route (first and second starts stopped on ``EST-0104`` after clones of a clock driver; the third, with the mend by insert_buffer alone, stopped on it too at the hold repair: the port-register step's clock-pin moves by odb calls)
      - not yet
      - not yet
      - tree step: 8,702 hold buffers, as top-22

@@ -89,7 +89,11 @@ of clock pins between leaf nets and of tap buffers' inputs, which top-22's
 second start made too and passed; the build machine was replaced between
 the two. A session on slice-9's global-routed tree database with the
 constraints read again between the estimate and a hold repair ran through,
-so the constraints' second reading is not the cause. A session that moves
-one register's clock pin by odb before a hold repair did not run (a fault
-in its own script). The cause is open, and top-23 has no global-route
-database.
+so the constraints' second reading is not the cause. A session on the same
+database that moves one register's clock pin to another leaf net by odb
+(iterm disconnect and connect), then legalises, ends the incremental
+global route and estimates the parasitics again, stopped its hold repair
+on ``EST-0104``: with this build of OpenROAD, the port-register step's moves
+leave the estimator inconsistent, and a new estimate does not clear it.
+top-23 has no global-route database; the moves must be made so that the
+estimator follows them.

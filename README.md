@@ -37,7 +37,7 @@ Signed off: `signoff/rae_slice.toml` (slice-9: **SIGNOFF PASS**, 29 passed), `si
 
 `close4` is signed off under the constraints and closure scripts it was built with (scripts of commit 217d523), and it is the last finished and signed-off top; it misses the plan's 6 ps at the slice boundary (below). Since commit 991dd01 the top's constraints derate the slice's models by 10% on the early side, because each model output has only its latest arc, and every closure pass repairs the slice boundary's hold to 12 ps (runs/top-22.rst). The top built with them, top-22, reached its fourth closure pass (the shift pass: setup +6.9 ps at WC; flat timing of its first pass kept the boundary's hold at +16.4 ps at FF), but sign-off's timing checks alone read ten clock pins of one upper clock net over the 320 ps slew limit (up to 424 ps) and one port path at -0.6 ps of hold at FF (runs/top-22.rst). Its databases, and those of top-21, were lost with the build machine before its closure ended. The top is being built again from synthesis as top-23, whose global-route stage now puts a buffer of the driver's own cell ahead of the far half of the loads of any upper clock net with a load over the limit less the flow's 20% slew margin (`flow/scripts/clock_clone.tcl`; floorplan notes, section Clock trees): on top-23's global route that net read 435.5 ps, and no other upper net was over 256 ps (runs/top-23.rst). The top's functional ECO now routes its touched nets over every other wire, as the closure passes do (floorplan notes, section Functional ECOs). Flat timing counts port budgets from the top's own registers, as the top's sign-off does (doc/verification.rst, section Flat timing). The slice, rebuilt from an empty build folder twice, signed off again with its recorded figures both times (runs/top-22.rst, runs/top-23.rst); ECO 1 on the first rebuild signed off again (**SIGNOFF PASS**, 30 passed, without `--record`; its record check passed), and has not been made again on the second. Open, in `signoff/pending`:
 
-- `make signoff-base` has not run whole from a clean checkout: its slice part has (twice), and its top part (top-23) stops in its global-route stage at the hold repair on `EST-0104` (the parasitics estimator's inconsistent state; three starts, cause open, runs/top-23.rst); the detailed route, the final stage, the five closure passes, the top's sign-off and the own checks follow.
+- `make signoff-base` has not run whole from a clean checkout: its slice part has (twice), and its top part (top-23) stops in its global-route stage at the hold repair on `EST-0104` (the parasitics estimator's inconsistent state, three starts: the port-register step's clock-pin moves by odb calls, reproduced on slice-9's database, runs/top-23.rst); the detailed route, the final stage, the five closure passes, the top's sign-off and the own checks follow.
 - Flat timing of `close4` meets WNS 0 (setup +12.6 ps, hold +0.5 ps at FF), but 21 boundary hold paths are under the plan's 6 ps (18 at FF, 3 at SS), so `make flat-timing` fails on it. The closure passes three and four had dropped the boundary repair, and the slice models read each output's earliest change up to 24.2 ps late. Flat timing of a top closed with the boundary repair in every pass has not run.
 - Revision B: ECO 2 must be made again on top-23's closed top, since `close4`, its start, is replaced. Its route on `close4` (eco2-1, runs/eco2-1.rst) had no clean attempt. Release 1.0 has not run.
 
