@@ -95,5 +95,6 @@ database that moves one register's clock pin to another leaf net by odb
 global route and estimates the parasitics again, stopped its hold repair
 on ``EST-0104``: with this build of OpenROAD, the port-register step's moves
 leave the estimator inconsistent, and a new estimate does not clear it.
-top-23 has no global-route database; the moves must be made so that the
-estimator follows them.
+The same move made with the timer's ``disconnect_pin`` and ``connect_pin``
+stopped the same way. top-23 has no global-route database; the moves must
+be made so that the estimator follows them.
