@@ -98,3 +98,10 @@ leave the estimator inconsistent, and a new estimate does not clear it.
 The same move made with the timer's ``disconnect_pin`` and ``connect_pin``
 stopped the same way. top-23 has no global-route database; the moves must
 be made so that the estimator follows them.
+
+Pictures
+--------
+
+None new: top-23 has no global-route or routed database, and the rebuilt
+slice repeats slice-9's layout (``slice8_route.png``, the flow's routing
+image of the same slice build).
